@@ -1,0 +1,940 @@
+==========================
+Snaefell-NFA Specification
+==========================
+
+.. sectnum::
+   :depth: 2
+
+------
+Design
+------
+
+Snaefell-NFA is the bit-parallel regular-expression engine of the DPI
+SmartNIC. It scans one packet byte per core cycle at 1.0 GHz (8 Gb/s) against
+rules that are compiled offline into position automata, and it reports every
+match as a 64-bit event. The engine is built in ASAP7 as two hardened levels.
+The tile ``nfa_tile`` is placed eight times, and the top ``nfa_engine`` holds
+the tiles, eight class SRAMs and the shared logic.
+
+Data flow
+~~~~~~~~~
+
+The engine is one pipeline. A width converter takes 64-bit AXI4-Stream beats
+from the packet parser and issues one byte per cycle. The byte addresses all
+eight class SRAMs at once, one per tile. Each SRAM returns the byte's 32-bit
+class vector, which is registered next to its tile. Every tile then updates
+its active-state vector from the class vector in one cycle, and its match
+encoder turns the accepting states of the byte into events. The top merges the
+events of the eight tiles into a 64-bit AXI4-Stream to the host queues, and it
+stops the byte stream when the match queue or a tile's snapshot queue fills.
+Configuration, class memory and memory BIST are reached over APB on a separate
+100 MHz clock.
+
+Main figures
+~~~~~~~~~~~~
+
+The main figures are listed below. Cell counts and sizes are planning
+estimates, which the first synthesis and floorplan replace.
+
+==================================  ==============================================
+Item                                Value
+==================================  ==============================================
+Core clock ``clk``                  1.0 GHz at SS (0.63 V, 100 C)
+APB clock ``pclk``                  100 MHz, asynchronous to ``clk``
+Scan shift                          100 MHz on ``clk`` and ``pclk``
+Throughput                          1 byte per ``clk`` cycle without backpressure
+Match latency                       9 cycles from byte issue (limit 12)
+States per tile (``STATES``)        256 (192 to 384 accepted)
+States per engine                   2,048
+Cells per tile                      26,000 (estimate)
+Cells at the top, tiles excluded    14,000 (estimate)
+Class SRAM                          8 x ``fakeram7_256x32``, 8.36 x 42.0 um
+Tile outline                        132 x 66 um (estimate, section 6.1)
+Engine outline                      L in a 730 x 378 um box (estimate, section 6.2)
+==================================  ==============================================
+
+----
+Tile
+----
+
+States and next-state logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile holds ``STATES`` states (256, and the top never overrides the
+parameter). Each state has a 5-bit class select, a self-loop flag, a
+start-anchored flag, a start-every-byte flag, an accept flag and an active
+bit. The class select picks one of the 32 class bits of the current byte.
+Class select 31 is the empty class. It is forced to 0 inside the tile whatever
+the SRAM holds, so a state that selects it is never active and can separate
+two branches of a rule that would otherwise shift into each other.
+
+The state update happens on a ``clk`` edge at which ``byte_valid`` is 1 and
+``halt`` is 0. At any other edge the active vector, the repetition counters,
+the byte offset and the packet tag hold. For the update of a byte whose
+start-of-packet flag is P, the next active bit of state s is formed as
+follows, where every term on the right is taken before the update.
+
+::
+
+    class_bit[s] = (sel[s] == 31) ? 0 : class_vec[sel[s]]
+    begin[s]     = start_every[s] | start_anchored[s] & P
+    carry[s]     = active[s-1] | self[s] & active[s] | follow[s] | repeat[s] | chain[s]
+    next[s]      = class_bit[s] & (begin[s] | !P & carry[s])
+
+The term ``active[-1]`` is 0. At the first byte of a packet every term that
+carries state from earlier bytes is masked, so only start states can become
+active, and an anchored start is enabled at that byte alone. If both start
+flags are set, the state starts on every byte.
+
+The class selects are static while the engine runs, so every multiplexer in
+the loop is an AND-OR tree with a constant select. The RTL keeps the loop to
+the source multiplexer, one OR level and the class AND (section 7.4).
+
+Follow links and chain bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rule's positions are laid out as consecutive states, so most transitions use
+the shift from ``s-1``. Eight follow links per tile carry the others. Each
+link l has a 9-bit source, a 9-bit destination and an enable.
+
+::
+
+    follow[s] = OR over l of (enable[l] & dest[l] == s & active[source[l]])
+
+A source of ``STATES`` or above reads 0, and a destination of ``STATES`` or
+above drives no state.
+
+Each tile passes four chain bits to the next tile so that a rule can continue
+across tiles. ``chain_out[k]`` is the active bit of state ``STATES-4+k``,
+taken straight from its flop, and it arrives at the next tile as
+``chain_in[k]``, where ``chain[s] = chain_in[s]`` for s = 0 to 3 and 0 for
+every other state. A chain bit has no source multiplexer and no destination
+decode, so the path between tiles is a flop, two ports, the channel wire and
+one next-state gate level. Tile 0 receives zeros, and the chain outputs of
+tile 7 are left open. All tiles update on the same edge under one halt, so the
+chain bits stay aligned with the byte.
+
+Repetition units
+~~~~~~~~~~~~~~~~
+
+Four repetition units per tile serve counted repetition. Unit u has a source
+state S, a destination state D, bounds m and n, an enable and an 8-bit counter
+``count_u``. On every update the counter takes a new value from the active
+vector before the update.
+
+::
+
+    count_u <= P ? 0 : (active[S] ? sat255(count_u + 1) : 0)
+    repeat[D] |= enable_u & active[S] & (m <= count_u + 1) & (count_u + 1 <= n)
+
+``count_u + 1`` is computed with 9 bits. It is the length of the run of
+consecutive bytes, ending at the previous byte, in which S was active. A run of
+up to 255 bytes is counted exactly. A longer run leaves the counter at 255, and
+``count_u + 1`` = 256 then exceeds every n. A source of ``STATES`` or above is
+never active.
+
+The rule compiler uses a unit under the following rules.
+
+* S is a self-looping state of the counted class C, entered by the shift from
+  S-1, and the class of S-1 excludes every byte of C. Instances of the
+  repetition then cannot overlap.
+* D is not S+1. The state after S is a separator with class select 31.
+* m is at least 1.
+
+A repetition that breaks these rules is unrolled into states.
+
+The rule ``x[0-9]{2,3}y`` shows the counting rule. State 10 matches ``x`` and
+starts on every byte, state 11 is ``[0-9]`` with its self loop, state 12 is a
+separator with class 31, and state 13 is ``y`` with its accept flag. Unit 0 has
+S = 11, D = 13, m = 2 and n = 3. The table below traces the bytes of ``x12y``
+inside a packet. It gives the counter and ``active[11]`` before each update,
+the bound term, and the two active bits after the update.
+
+====  =======  ==========  =========  ==========  ==========  ==========
+Byte  count    active[11]  count + 1  repeat[13]  active[11]  active[13]
+====  =======  ==========  =========  ==========  ==========  ==========
+x     0        0           1          0           0           0
+1     0        0           1          0           1           0
+2     0        1           1          0           1           0
+y     1        1           2          1           0           1
+====  =======  ==========  =========  ==========  ==========  ==========
+
+At ``y`` the run of digits before it is 2 bytes long, which lies within the
+bounds, so state 13 becomes active and the byte produces an event. By the same
+rule ``x12y`` and ``x123y`` match. ``x1y`` does not (a run of 1), nor does
+``x1234y`` (a run of 4), nor ``xqqy``, in which state 11 never becomes active.
+
+Byte offset and packet tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile keeps a 16-bit byte offset and a 16-bit packet tag. A byte with P = 1
+takes offset 0, and each following byte takes the previous offset plus one,
+modulo 65,536. The tag is reset to 0xFFFF and is incremented on every byte with
+P = 1, so the first packet after reset has tag 0. Both counters advance only on
+updates and belong to the byte of that update. All eight tiles see the same
+bytes, so their offsets and tags agree.
+
+Match encoder and snapshot queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the edge after an update, if ``active & accept`` is not zero, the tile
+takes a snapshot of the accept vector with the byte's offset and tag (the
+accept snapshot stage). A working register holds one snapshot and is drained
+lowest state first, one event per cycle, into the event register. The event
+register holds {state, offset, tag} (9, 16 and 16 bits) and is loaded whenever
+it is empty or being taken by the spine (``!event_valid | event_ready``). When
+the last set bit of the working register moves to the event register, the
+working register loads the next snapshot on the same edge, so events flow at
+one per cycle without a bubble between bytes. Snapshots that arrive while the
+working register is busy wait in a FIFO of D entries, in byte order.
+
+The FIFO must absorb every snapshot that is still produced while a halt takes
+effect. The tile raises ``hold``, a registered output, when the FIFO holds at
+least a threshold number of entries, and the top turns any tile's ``hold``
+into a registered ``halt`` that stops every update. The table below follows
+the worst case, in which the working register drains nothing while the FIFO
+count first reaches the threshold at edge t.
+
+=====  ==============================  =====================================
+Edge   Control                         Snapshot that arrives
+=====  ==============================  =====================================
+t      FIFO count reaches threshold    (the one that reached the threshold)
+t+1    ``hold`` rises                  from the update at edge t
+t+2    top ``halt`` rises              from the update at edge t+1
+t+3    no update from here on          from the update at edge t+2
+=====  ==============================  =====================================
+
+At most three snapshots arrive after the count reaches the threshold, so the
+threshold is D - 3. The threshold must be at least 1, because a threshold of 0
+would hold the engine at all times, so the smallest queue is D = 4, with
+``hold`` set while the FIFO holds at least 1 entry. The FIFO then never
+overflows, and no match is dropped. The testbench checks this through the
+event stream, in which no event may be missing.
+
+Tag wrap
+~~~~~~~~
+
+An event must leave before its tag can be reused. An event waits longest when
+its tile's working register and all D FIFO entries hold snapshots in which
+every state accepts, and the merge serves all eight tiles in turn. It then
+waits at most 8 x (D + 1) x ``STATES`` = 8 x 5 x 256 = 10,240 cycles. The tag
+needs 65,536 packets to wrap, and every packet takes at least one cycle, so the
+tag cannot wrap while an event waits. Host backpressure does not lengthen the
+bound counted in updates, because the match queue's almost-full level halts
+every update while the queue cannot drain. A testbench assertion checks the
+distance between each event's tag and the tag of the current packet.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The state words, follow links, repetition units and bounds are written through
+a 12-bit word address (``cfg_addr``) with a one-cycle strobe. Reads are
+registered, with one cycle of latency. The configuration word map is given in
+the Snaefell-NFA Interface, section 9.3. These registers and the class memory
+have no reset and keep their contents through a core reset. After power-up
+software must write every configuration word before it sets ``CTRL.ENABLE``.
+The registers are grouped behind clock gates that the write decode enables
+(section 5.5).
+
+---
+Top
+---
+
+Units
+~~~~~
+
+The top contains the units below. The pipeline stage of each is given in
+section 4.
+
+====================  ======================================================================
+Unit                  Function
+====================  ======================================================================
+Width converter       two-beat buffer, issues each byte whose ``tkeep`` bit is set
+Class RAMs            ``class_ram`` around ``fakeram7_256x32``, read every cycle
+Class registers       32 class bits, ``byte_valid`` and ``byte_sop``, one set next to each tile
+Halt control          one registered halt from the tiles' ``hold`` and the match queue level
+Match merge           round-robin grant over the eight tiles, valid/ready pipeline to the corner
+Match queue           16 events of 64 bits with an output register
+APB slave             register map in the ``pclk`` domain, handshake to the ``clk`` domain
+Memory BIST           March C- on all eight SRAMs in parallel
+Reset synchronizers   one ``reset_sync`` per domain, one registered reset copy per tile
+====================  ======================================================================
+
+Width converter
+~~~~~~~~~~~~~~~
+
+The converter buffers two 64-bit beats and issues the bytes whose ``tkeep``
+bit is set, lane 0 first, one per cycle, into its issue register {byte, sop,
+valid}. An idle converter issues a beat's first byte in the cycle after it
+accepts the beat, and a continuous stream of full 8-byte beats gives one byte
+in every cycle. The following rules set its behaviour at packet boundaries.
+
+* ``sop`` marks the first byte issued after a beat with ``tlast``, and the
+  first byte issued after a core reset.
+* A beat with ``tkeep`` = 0 and ``tlast`` = 1 ends the packet with no byte.
+* ``s_axis_tready`` is 1 when the core is out of reset, the buffer has room
+  and either ``CTRL.ENABLE`` is 1 or the current packet has not ended.
+* Clearing ``CTRL.ENABLE`` takes effect at a packet boundary. Beats of the
+  current packet are accepted up to its ``tlast``, and ``s_axis_tready`` then
+  stays 0.
+* The first beat accepted after a core reset begins a packet. The parser must
+  discard the rest of a packet that a core reset interrupted, because the
+  engine cannot tell it from a new packet and would let anchored rules fire on
+  it.
+
+``STATUS.BUSY`` is 1 while any byte in the converter buffer, the issue
+register, the SRAM stage or a class register has not yet passed its accept
+snapshot, or while ``halt`` is asserted. Configuration is refused while it is
+1 (section 3.5). Note that ``BUSY`` can be 0 between two beats of a packet that
+has not yet ended, so software that stops the engine to reconfigure it must
+know that the parser has delivered the whole packet.
+
+Class memories and halt
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each class RAM is the ``class_ram`` wrapper around ``fakeram7_256x32``. It is
+read every cycle with ``ce_in`` held at 1, because the kit's model drives X on
+``rd_out`` while ``ce_in`` is low. Its address multiplexer selects the stream
+(the issue register or its replay copy), an APB access or the BIST.
+
+The halt is one register, set by the OR of the eight ``hold`` outputs and the
+match queue's almost-full level. It is duplicated for fanout, with one copy
+placed near each tile and one at the converter and SRAM stage, and all copies
+load the same value on the same edge. The halt stops the byte issue, every
+class register and every tile's update in the same cycle.
+
+The SRAM's output register keeps clocking during a halt. If the SRAM took the
+next address, the class vector of the byte waiting in front of the class
+register would be overwritten and lost. During a halt the address multiplexer
+therefore selects a register copy of the address that the SRAM captured last,
+so the SRAM reads the same word again, and the valid and sop flags beside the
+SRAM hold. When the halt ends, the class register takes the waiting byte and
+the SRAM takes the next one, so no byte is lost or repeated.
+
+Match merge and match queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile's event register feeds a spine event register next to the tile, a
+two-entry skid buffer whose ready is registered back to the tile. The events
+then pass an event register at the corner and a round-robin merge over the
+eight tiles into the match queue. The queue holds 16 events of 64 bits and has
+an output register that drives ``m_axis_tdata`` and ``m_axis_tvalid``. Every
+stage from a tile to the queue is valid/ready, and the merge grants nothing
+while the queue is full, so no event is dropped under any backpressure. The
+queue asks for a halt when 4 or fewer entries are free. This level sets only
+how early the byte stream stops, since events already in flight are held by
+valid/ready.
+
+Events leave in byte order per tile, and in state order within a byte. The
+order between tiles is set by the round-robin grant and is not specified. The
+event format is given in the Snaefell-NFA Interface, section 4.1.
+
+Configuration access
+~~~~~~~~~~~~~~~~~~~~
+
+The APB slave runs on ``pclk``. The ``ID`` and ``PSTATUS`` registers belong to
+the ``pclk`` domain and answer without wait states, also while the core is in
+reset. Every other register is on the core side and is reached over a
+four-phase handshake. The request is a level from ``pclk`` and the
+acknowledge a level from ``clk``, each crossing through a two-flop
+``sync_bit``. Address, write data and direction stay stable while the request
+is high, and read data and error stay stable while the acknowledge is high.
+
+Class memory, tile configuration and BIST start share the SRAM port or the
+tiles' configuration bus with the stream. An access to them is refused with
+``apb_pslverr`` and no effect while ``CTRL.ENABLE`` is 1, while
+``STATUS.BUSY`` is 1 or while BIST runs. Setting ``CTRL.ENABLE`` while BIST
+runs is refused in the same way. The broadcast windows ``CLASS_ALL`` and
+``TILE_ALL`` write all eight SRAMs or tiles with one access, so that words
+common to every tile, such as those of the power virus, are written once. The register map
+and the outcome of every collision are given in the Snaefell-NFA Interface,
+sections 6 and 7.
+
+Memory BIST
+~~~~~~~~~~~
+
+Writing 1 to ``BIST[0]`` runs March C- on all eight SRAMs in parallel, with
+all-zero and all-one words. The elements are {up/down(w0); up(r0,w1);
+up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)}, about 10 x 256 cycles plus
+the read latency. ``STATUS.BIST_FAIL[t]`` is set if SRAM t returned a wrong
+word, and ``STATUS.BIST_DONE`` is set at the end and stays set until the next
+start or reset. BIST overwrites the class maps, and a good SRAM holds 0 in
+every word afterwards, so software reloads the class memories after it.
+
+--------------------
+Pipeline and latency
+--------------------
+
+The stages from byte issue to the match stream are listed below. Cycle 0 is
+the cycle in which the converter's issue register holds the byte, and each
+row gives the clock edge at which the stage captures it.
+
+====  ================================================  ================
+Edge  Stage                                             Place
+====  ================================================  ================
+1     SRAM captures the address, flags beside it        spine or corner
+2     class register (``class_vec``, valid, sop)        next to the tile
+3     state update                                      tile
+4     accept snapshot (working register)                tile
+5     event register                                    tile
+6     spine event register (skid buffer)                next to the tile
+7     event register at the merge                       corner
+8     merge into the match queue                        corner
+9     ``m_axis_tvalid`` (queue output register)         corner
+====  ================================================  ================
+
+The first event of a byte reaches the output 9 cycles after issue, which
+leaves 3 cycles against the 12-cycle limit. A stage added for distance is
+counted here before it is added. The limit binds the first event of a byte
+when nothing is queued ahead of it. The output carries one event per cycle,
+so the k-th event of one byte follows the first by at least k-1 cycles.
+
+-----------------------
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+The engine has two clocks. ``clk`` runs at 1.0 ns in the functional mode
+``func``, and ``pclk`` at 10 ns, asynchronous to ``clk``. In the scan shift
+mode ``shift`` both run at 10 ns with ``scan_en`` held at 1. Every path
+between the two domains passes a ``sync_bit`` or carries data that is held
+stable by the handshake (section 7.7).
+
+The top's clock tree reaches the tiles' clock pins early by the tile's own
+insertion delay, so that the skew over all registers of both levels stays
+within 100 ps. Tiles 3 and 4 hang on one branch point, so the skew across the
+longest chain hop stays small. SRAM clock pins are taken off the macro tree
+and hung on the register tree.
+
+Resets
+~~~~~~
+
+Both resets are active low and asynchronous at the pins. Each enters a
+``reset_sync`` of two plain flops on its own clock, which gives a synchronous,
+active-high reset. Assertion and release are both synchronous and take effect
+within 3 cycles of the pin, because the kit's scan flops have no asynchronous
+reset. The top feeds each tile's ``rst_sync`` from its own registered copy of
+the core reset, placed near the tile, which adds one cycle.
+
+All control state is reset (active vectors, counters, queues, valid flags,
+``CTRL``, BIST state and the handshake). The tile configuration and the class
+memories have no reset. The effect of each reset is given below.
+
+=============  ==================================================================
+Reset          Effect
+=============  ==================================================================
+``rst_n``      Resets the core domain. The stream input takes no beat and the
+               match output shows no event while it lasts, and every byte, snapshot
+               and event in flight is discarded. ``CTRL.ENABLE`` returns to 0, a
+               running BIST stops, and the tags restart. Configuration and class
+               memory keep their contents. The ``pclk`` domain keeps answering,
+               ``PSTATUS.CORE_RESET`` reads 1, and core-side accesses complete
+               with ``apb_pslverr``.
+``presetn``    Resets the ``pclk`` domain. ``apb_pready`` stays 0 while its
+               synchronized reset is active. Scanning continues, and ``CTRL`` and
+               all core state are kept. A core-side access in flight is finished
+               by the core, and the ``pclk`` side issues no new request until the
+               acknowledge has fallen.
+both           All control state of both domains is reset. Configuration and
+               class memory keep their contents.
+=============  ==================================================================
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``presetn`` must each be held low for at least 50 ns with both
+clocks running. The length covers the longest sequence that a reset must
+clear, which is an access in flight across the handshake. Its steps are
+listed below.
+
+============================================================  ========
+Step                                                          Time
+============================================================  ========
+Reset taken by the two ``clk`` synchronizer stages            2 ns
+Reset seen through the two ``pclk`` synchronizer stages       20 ns
+Request level crossing into ``clk`` (two stages)              2 ns
+Acknowledge level crossing into ``pclk`` (two stages)         20 ns
+Total                                                         44 ns
+Minimum length                                                50 ns
+============================================================  ========
+
+The same sum holds for either reset, because each must be taken by its own
+synchronizer and seen by the other domain, and the handshake must then return
+to idle. The remaining 6 ns are margin. Sampling at an asynchronous phase can
+add up to one period to a crossing, so the last steps may fall after the
+reset has ended. The handshake stays correct in that case, because after a
+reset the core side ignores a request until it has seen the request low, and
+the ``pclk`` side issues no request until the acknowledge is low. Only the
+first two steps must fall inside the pulse, and they take at most 33 ns at
+the worst phase. The testbench applies exactly 50 ns.
+
+Scan
+~~~~
+
+The design uses full scan with the kit's scan flops. Chains are kept per
+clock domain, so no lockup latch is needed, and they are stitched in layout by
+placement order after the first global placement. Each tile has four chains.
+The top has twenty. In the RTL the top wires the tile chains in pairs: top
+chain i (0 to 15) enters chain i%4 of tile 2*(i/4), whose ``scan_out`` feeds
+chain i%4 of tile 2*(i/4)+1, whose ``scan_out`` is ``scan_out[i]``. Top chains
+16 to 18 hold the top's ``clk`` flops and chain 19 its ``pclk`` flops. These
+four, and every tile ``scan_out``, are tied to 0 in the RTL until stitching.
+
+The chain lengths are estimates from the flop counts of this specification and
+are replaced by the counts after stitching. The tile's count is built up
+below.
+
+================================================  =======
+Tile registers                                    Flops
+================================================  =======
+Active vector                                     256
+State words (256 x 9 bits)                        2,304
+Follow links (8 x 19 bits)                        152
+Repetition units, bounds and counters             172
+Byte offset and packet tag                        32
+Working register with valid                       289
+Snapshot FIFO (4 x 288 bits) with pointers        1,159
+Event register                                    42
+Read data register and ``hold``                   33
+Total                                             4,439
+================================================  =======
+
+The top's own flops are estimated from its units in the same way, about 3,000
+on ``clk`` (converter, address copies, class registers, skid buffers, event
+registers, match queue and configuration registers) and about 100 on ``pclk``.
+The chains then have the estimated lengths below.
+
+=============  ===========================================  ===============
+Chain          Contents                                     Flops
+=============  ===========================================  ===============
+tile, 0 to 3   a quarter of the tile's flops                about 1,110
+top 0 to 15    one chain from each tile of a pair           about 2,220
+top 16 to 18   the top's ``clk`` flops, about 3,000         about 1,000
+top 19         the top's ``pclk`` flops                     about 100
+=============  ===========================================  ===============
+
+The target is 2,200 flops per chain (22 us of shift at 100 MHz). The estimate
+for a paired chain exceeds it by about 1%, and the pairing is fixed in the top
+RTL, so the count after the first synthesis decides whether the target holds.
+
+The kit's scan flop has only a QN output, so a chain may invert between
+``scan_in`` and ``scan_out``. The polarity of each chain is the parity of the
+inversions on its scan path, which the stitching records, and the scan shift
+simulation compares each chain's output against it.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``, so every flop shifts in scan mode. In the tile, the
+configuration registers are gated in groups (32 state words, or one link or
+unit) enabled by the write decode, and the active vector is gated on the
+update enable ``byte_valid & !halt``. The configuration registers then switch
+only when they are written, which keeps the clock power of the 2,304 state-word
+flops out of the running engine.
+
+---------
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is 2:1 (wide) at 52% utilization. The utilization is set low
+because the class selects and follow-link sources are wire-bound across the
+whole tile. The outline is derived below from an estimated cell area, which
+the first synthesis replaces. The flops are counted as ``SDFHx1`` scan flops
+(1.35 x 0.27 um), and the other cells at an assumed mean of 0.135 um2, which
+lies between ``AOI22xp5`` (0.087 um2) and ``AO22x1`` (0.131 um2) with room
+for buffers and clock gates.
+
+==============================================  =============
+Item                                            Value
+==============================================  =============
+Scan flops, 4,440 x 0.3645 um2                  1,620 um2
+Other cells, 21,560 x 0.135 um2                 2,910 um2
+Cell area                                       4,530 um2
+Core area at 52% utilization                    8,710 um2
+Width, sqrt(2 x 8,710)                          132 um
+Height                                          66 um (244 rows)
+==============================================  =============
+
+The first estimate of the tile outline is therefore 132 x 66 um. Taps add
+about 0.5% to the cell area and are left out.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine is an L around the corner of the packet buffer's SRAM bank. The
+west leg and the south leg each hold four tiles, and the shared logic sits in
+the corner block where the legs meet. Stream in and APB enter on the outer
+west edge near the south-west corner, and the match stream leaves on the
+south edge near the same corner.
+
+ASAP7 has a fixed gate direction, so a block cannot be turned by 90 degrees,
+and every tile is wide in both legs. In the south leg the tiles stand in a row
+with their long south edges on the south spine. In the west leg they are
+stacked with their short west edges on the west spine, and each tile's buses
+run from the spine along a channel below the tile to its pins on the south
+edge. The dimensions of the L are derived below from the tile outline.
+
+===============================================================  =========
+Dimension                                                        Value
+===============================================================  =========
+West spine (SRAM 8.36 um, halo and register rows)                18 um
+Tile width                                                       132 um
+Channel between the west tiles and the notch                     10 um
+West leg width                                                   160 um
+South spine (class, configuration and event buses)               12 um
+Tile height                                                      66 um
+South leg height                                                 78 um
+West leg above the corner block, 4 x (66 + 9 um channel)         300 um
+South leg tiles and channels, 4 x 132 + 3 x 10 um                558 um
+South leg beyond the notch's west edge                           570 um
+Bounding box                                                     730 x 378 um
+Notch                                                            570 x 300 um
+===============================================================  =========
+
+Every channel between tiles is 10 um or less. The 10 um channel along the
+notch runs from the top of the west leg down to the south spine, and it
+separates tile 4 from the corner block. The south leg covers the whole width
+of the notch and leaves 12 um at its east end. The notch is blocked for
+placement and routing on every layer, and the hand-off abstract shows it as an
+obstruction. The bounding box and the notch are estimates that follow the tile
+outline after the first synthesis.
+
+Tile placement and chain hops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tiles are placed as N or FN only. The west-leg tiles alternate between FN and
+N so that each chain hop stays on one side of the leg. The placements are
+listed below, with the lower-left corner of each tile in the estimated
+outline.
+
+====  ===========  ===========  ============  ===============================
+Tile  Leg          Orientation  Origin (um)   Chain out to
+====  ===========  ===========  ============  ===============================
+0     west, top    FN           (18, 312)     tile 1, west side, 75 um
+1     west         N            (18, 237)     tile 2, east side, 75 um
+2     west         FN           (18, 162)     tile 3, west side, 75 um
+3     west, foot   N            (18, 87)      tile 4, inside corner, 85 um
+4     south, west  N            (160, 12)     tile 5, 10 um
+5     south        N            (302, 12)     tile 6, 10 um
+6     south        N            (444, 12)     tile 7, 10 um
+7     south, east  N            (586, 12)     none
+====  ===========  ===========  ============  ===============================
+
+The hop from tile 3 to tile 4 turns round the inside corner of the L. It runs
+10 um east through the notch channel and 75 um down from tile 3's mid-height
+to tile 4's, 85 um from pin to pin and about 90 um as routed. It is the
+longest chain hop, and the chain-hop budget is set for it (section 7.5).
+
+Macros, spines and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAMs 0 to 3 stand upright in the west spine beside their tiles, as FN with
+their pins facing east. SRAMs 4 to 7 stand upright in the corner block. Each
+tile's class register, halt copy, reset copy and configuration registers are
+placed within 50 um of the tile's pins, so every tile sees the same input
+timing. In the west leg they sit in the channel below the tile.
+
+The tile has its class, configuration, event, control, clock and scan pins
+centred on its south edge, ``chain_in`` at mid-height of its west edge and
+``chain_out`` at mid-height of its east edge. Its supply pins are on M7. Its
+signals route on M1 to M6. At the top, signals route on M1 to M7, and M8 and
+M9 carry power only.
+
+--------------
+Timing budgets
+--------------
+
+Common constraints
+~~~~~~~~~~~~~~~~~~
+
+Both levels are constrained alike in the mode ``func`` (``clk`` at 1,000 ps,
+``pclk`` at 10,000 ps). The figures below apply to both.
+
+===================================  ===============================================
+Item                                 Value
+===================================  ===============================================
+Setup uncertainty                    30 ps
+Hold uncertainty                     8 ps
+Derate                               5% early and late, on cells and nets
+Driver on every input                ``BUFx4_ASAP7_75t_R``, clocks included
+Load on every output                 5 fF
+Minimum input and output delay       0 ps
+Corners                              SS for setup, SS and FF for hold
+===================================  ===============================================
+
+Port budgets count from the mean clock arrival at the level's registers.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, where both clocks
+run at 10 ns.
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The engine's port budgets are listed below, as the delay outside the engine in
+each direction.
+
+==============  =============  ===========  ===============================================
+Ports           Mode           Delay (ps)   Reason
+==============  =============  ===========  ===============================================
+``s_axis_*``    ``func``       400          parser adjacent to the west edge
+``m_axis_*``    ``func``       550          host queues across the die
+``apb_*``       ``func``       5,000        half the ``pclk`` period each way
+``scan_in``     ``shift``      2,000        tester at 100 MHz
+``scan_out``    ``shift``      2,000        tester at 100 MHz
+``scan_en``     ``shift``      2,000        tester at 100 MHz
+==============  =============  ===========  ===============================================
+
+The stream ports have 570 ps inside the engine after uncertainty, which is
+enough for the converter's first level of logic behind the input and for the
+registered ``s_axis_tready``. The match outputs come straight from the queue's
+output register.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's ports are budgeted from the top's placement of the registers that
+face them. The budgets and their reasons are listed below.
+
+===========================================  ====  ==========  =============================================
+Ports                                        Dir.  Delay (ps)  Reason
+===========================================  ====  ==========  =============================================
+``class_vec``, ``byte_valid``, ``byte_sop``  in    250         spine class register within 50 um of the pins
+``halt``, ``rst_sync``                       in    250         per-tile copy placed near the tile
+``cfg_we``, ``cfg_addr``, ``cfg_wdata``      in    250         spine register
+``cfg_rdata``                                out   250         spine register
+``event_ready``                              in    250         registered ready of the spine skid buffer
+``event_valid``, ``event_state``,            out   250         spine event register
+``event_offset``, ``event_tag``              out   250         spine event register
+``hold``                                     out   700         long wire to the halt register copies
+``chain_in``                                 in    600         previous tile's flop and the hop, up to 90 um
+``chain_out``                                out   600         next tile's one gate level and flop
+===========================================  ====  ==========  =============================================
+
+A 250 ps port leaves 720 ps inside the tile after uncertainty. The longest
+internal path behind it runs from ``class_vec`` through the buffer tree and the
+32-to-1 class multiplexer into the next-state gate, about 385 ps at SS. The
+spine register's clock-to-QN and 50 um of wire take about 170 ps of the 250 ps
+outside.
+
+State-update loop
+~~~~~~~~~~~~~~~~~
+
+The loop from an active flop through a follow-link source multiplexer, its
+destination decode and the next-state logic back to an active flop is the
+critical path of the tile. Its estimate at SS is built up below. Gate delays
+are read from the kit's RVT tables at about 20 ps input slew and 3 fF load and
+rounded up, and buffered wire is taken at 60 ps per 100 um. All are
+estimates until placed timing replaces them.
+
+====================================================================  ==========
+Step                                                                  Delay (ps)
+====================================================================  ==========
+Clock to QN of the active flop, with its fanout buffer                115
+Source multiplexer, 256 to 1 AND-OR tree, 5 levels of 35 ps           175
+Wire across the tile to the source tree and back, 2 x 100 um          120
+Fanout buffers to the 256 destination decodes, 2 levels               50
+Destination AND with enable and static decode                         35
+OR of the carry terms, 2 levels                                       70
+Class AND with the start term, one complex gate                       40
+Setup of the capturing scan flop                                      60
+Data path and setup                                                   665
+Late derate on the data path, 5%                                      30
+Derate on the clock branches that are not shared                      10
+Clock skew inside the tile                                            30
+Required                                                              735
+Available, 1,000 ps less 30 ps uncertainty                            970
+Margin                                                                235
+====================================================================  ==========
+
+The repetition path reaches the same destination logic from the counter flops
+through the 9-bit increment and the two bound compares (about 210 ps), which
+is shorter than the source multiplexer and its wire, so the follow-link path
+sets the loop.
+
+Chain hop
+~~~~~~~~~
+
+The chain bit from tile 3 to tile 4 crosses the inside corner. Its estimate
+at SS, with the same assumed delays, is given below.
+
+====================================================================  ==========
+Step                                                                  Delay (ps)
+====================================================================  ==========
+Clock to QN of the state flop, with the output buffer                 140
+Wire of the hop, 90 um                                                55
+Input buffer in the next tile                                         25
+One next-state gate level                                             40
+Setup                                                                 60
+Data path and setup                                                   320
+Late derate, 5%                                                       16
+Skew between the two tiles, the whole hierarchy budget                100
+Uncertainty                                                           30
+Required                                                              466
+Margin against 1,000 ps                                               534
+====================================================================  ==========
+
+The tile's 600 ps port budgets agree with this path. The sending tile uses
+140 ps of the 370 ps left inside it, and the receiving tile 125 ps of its
+370 ps. The part outside each tile (195 ps on the input side and 180 ps on the
+output side) lies well inside 600 ps. Because tiles 3 and 4 share a clock
+branch, the skew in practice is far below the 100 ps counted here.
+
+Long top paths
+~~~~~~~~~~~~~~
+
+Two top paths cross most of the L. Their estimates use the same assumptions
+and are listed below. The SRAM figure rests on the kit's typical-only model,
+which sign-off derates by 10%.
+
+==============================================  ================  ================
+Step                                            ``hold`` (ps)     Class path (ps)
+==============================================  ================  ================
+Clock to output in the tile, with its buffer    140
+OR of the nine halt requests                    70
+Wire, 880 um from tile 0 to the copy at tile 7  530
+SRAM 7 clock to output, 218 ps with 10%                           240
+Wire, 540 um from the corner to tile 7                            325
+Setup                                           60                60
+Total                                           800               625
+==============================================  ================  ================
+
+The ``hold`` path is the tightest path of the top. The 660 ps outside the tile
+fits the 700 ps budget of ``hold`` with 40 ps to spare, and the halt copies
+must therefore be placed near their tiles with the OR of the ``hold`` bits at
+the corner.
+
+Clock crossings and reset inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between ``clk`` and ``pclk`` ends at a ``sync_bit`` or carries
+data that the handshake holds stable (address, write data and direction while
+the request is high, read data and error while the acknowledge is high). Each
+is bounded by a maximum delay of one ``clk`` period (1,000 ps), ignoring clock
+latency, with its hold check removed, and each exception carries its reason in
+the constraints. Held data is stable for at least two ``clk`` periods before
+the request is seen on the other side, so one period bounds its skew against
+the synchronized control. ``rst_n`` and ``presetn`` are asynchronous inputs
+that drive only their ``reset_sync``, and their paths are bounded in the same
+way.
+
+-----------------
+Power and IR drop
+-----------------
+
+Power virus
+~~~~~~~~~~~
+
+The power virus is the power workload of both levels. It is the testbench run
+``+test=virus``, with the following set-up.
+
+* Every state of every tile is a start-every-byte state. Even states select
+  class 0 and odd states class 1.
+* The bytes alternate between 0x55 and 0xAA, and the class memories map 0x55
+  to class 0 and 0xAA to class 1, with no other class bit set.
+* State 0 of tile 0 accepts, and is active on every 0x55 byte, and state 1 of
+  tile 0 accepts, and is active on every 0xAA byte. Exactly one accepting state
+  of the engine is active per byte, so the engine reports one match per cycle.
+* 20,000 bytes are sent in full 8-byte beats, and the host is always ready.
+
+Every active flop then toggles on every cycle, and the match path runs at its
+full rate. The run prints ``FIGURE bytes_per_cycle``,
+``FIGURE match_latency_cycles``, and ``FIGURE virus_start_ns`` and
+``FIGURE virus_end_ns``, which bound the steady window over which power is
+taken. The tile's power is that of one placement under this run. Tile 0 is
+taken, because it carries the engine's matches as well as the toggling state,
+and at the top every placement is counted at that power.
+
+IR budget
+~~~~~~~~~
+
+The limit is a static drop of 3% per rail at 1.25 times the power-virus power.
+Static drop is linear in current, so the limit equals 2.4% at the virus power
+itself, which is the power that sign-off measures. The drops of the two levels
+add, and the budget is split between them as below. The millivolt figures are
+taken at the typical corner's 0.70 V, at which sign-off analyses IR drop.
+
+====================================================  =======  ==========
+Share                                                 Drop     At 0.70 V
+====================================================  =======  ==========
+Top, bumps to tile pins and top cells                 1.6%     11.2 mV
+Tile, M7 pins to its cells                            0.8%     5.6 mV
+Total at the virus power                              2.4%     16.8 mV
+Total at 1.25 times the virus power                   3.0%     21.0 mV
+====================================================  =======  ==========
+
+The top takes the larger share because it carries the whole engine's current
+across the legs, and the inside corner lies farthest from the bumps. The
+tile's grid is short, with its M7 pins over its whole area. The inside corner
+has bumps on one side only and the hottest flops, so its M7 to M9 straps are
+the densest of the grid.
+
+SRAM power
+~~~~~~~~~~
+
+The requirements count each SRAM at 2.0 mW. The sign-off analysis takes an
+SRAM's power from its Liberty view and adds any configured macro power on top
+of it. The Liberty view gives 1.345 pJ for each clock edge, which at 1.0 GHz
+is 2.69 mW, plus 0.13 mW of leakage and the pin energy, about 2.9 mW in all.
+Adding 2.0 mW would count about 4.9 mW, so no extra macro power is configured,
+and the Liberty figure stands as a conservative count above the 2.0 mW
+specified. The IR map script reports the power used for each SRAM and fails if
+any is below 2.0 mW.
+
+Bump map
+~~~~~~~~
+
+Supply comes from bumps at 40 um pitch over the L only, in a checkerboard of
+VDD and VSS. Bump (i, j) is centred at (20 + 40 i, 20 + 40 j) um from the
+lower-left corner of the bounding box and carries VDD where i + j is even, so
+the first bump, at (20, 20) um, is VDD. A bump is placed where its centre lies
+inside the L. The resulting map of the estimated outline is given below.
+
+===================  =========================  ===================
+Rows                 Columns                    Bumps
+===================  =========================  ===================
+j = 0 and 1          i = 0 to 17 (south leg)    36
+j = 2 to 8           i = 0 to 3 (west leg)      28
+Total                                           64 (32 VDD, 32 VSS)
+===================  =========================  ===================
+
+The IR analysis feeds each net at its bump centres on M9. The map moves with
+the outline and is rebuilt from the same rule.
+
+IR maps
+~~~~~~~
+
+The tile is analysed on its own from its M7 pins. The IR map of each of the
+eight placements adds the top's drop at that tile's pins to the tile's own
+map, and the worst point of each is compared with the 2.4% total.
+
+-------
+Targets
+-------
+
+The targets of the engine and the check that holds each are listed below.
+Where a figure is still an estimate, the section that derives it is named.
+
+===========================================  ================================  ==========================================
+Target                                       Value                             Checked by
+===========================================  ================================  ==========================================
+Clock period                                 1.0 ns at SS                      sign-off timing, both levels
+Setup and hold uncertainty                   30 ps and 8 ps, at SS and FF      sign-off timing, both levels
+Port budgets                                 sections 7.2 and 7.3              sign-off timing
+Flat timing across the levels                chain hop, ``hold``, class path   flat timing script
+Skew through the hierarchy                   100 ps or less                    flat timing script
+Tile utilization                             52%                               utilization script
+Channels between tiles                       10 um or less                     floorplan check script
+Cells on SLVT                                28% or less                       utilization script
+Routing layers                               tile M1-M6, top M1-M7             sign-off routing limits
+Power layers                                 M8 and M9 only at the top         floorplan check script
+Static IR drop at the virus power            tile 0.8%, top 1.6%               sign-off IR drop
+IR drop per placement                        2.4% in total                     IR map script
+Match latency, first event of a byte         12 cycles or less (9 planned)     ``FIGURE match_latency_cycles``
+Throughput under the virus                   0.995 bytes per cycle or more     ``FIGURE bytes_per_cycle``
+Scan chain length                            2,200 flops (section 5.4)         scan shift simulation
+===========================================  ================================  ==========================================
