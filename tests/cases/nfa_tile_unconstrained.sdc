@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------------------
+# nfa_tile_unconstrained.sdc: tile clock without port budgets
+# ---------------------------------------------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_case_analysis 0 [get_ports scan_en]
