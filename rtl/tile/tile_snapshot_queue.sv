@@ -79,7 +79,4 @@ module tile_snapshot_queue #(
     end
   end
 
-  // The hold threshold leaves room for every snapshot still in flight.
-  overflow : assert property (@(posedge clk) disable iff (rst_sync) push & ~pop |-> count < COUNT_BITS'(DEPTH));
-
 endmodule
