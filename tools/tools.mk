@@ -10,6 +10,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 LAYOUT       := laypnr
 LAYOUT_FLAGS := -no_init -no_splash -exit
 EQUIV        := eqcheck
+SIM          := poppy
 EQUIV_JOB    := tools/eqcheck_job.sh
 
 # Synthesis effort: low, medium, high or max
@@ -64,3 +65,24 @@ define equivalence
 	cd $$(realpath $(6)) && $(EQUIV) --config job.yaml > check.log 2>&1; \
 	    status=$$?; tail -3 check.log; exit $$status
 endef
+
+# ---------------------------------------------------------------------------
+# Presence
+# ---------------------------------------------------------------------------
+# A tool that is missing stops the build here instead of as a skipped step.
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+SIM_THREADS    ?= 4
+# Netlists run on the kit's cell models with their timing paths and checks off.
+SIM_GATE_FLAGS := -nospecify
+
+# $(call simulate,FILELIST,TOP,FLAGS) runs one testbench from a list of sources
+# and plusargs, and exits non-zero on an error or a failed assertion.
+simulate = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(3)
