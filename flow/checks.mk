@@ -1,0 +1,197 @@
+# ---------------------------------------------------------------------------
+# checks.mk: own checks of the final layouts of both levels
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+# Each level is read as sign-off exported it, so that its netlist, layout
+# and parasitics come from one database.
+SIGNED_TILE     = $(BUILD)/signoff/nfa_tile
+SIGNED_ENGINE   = $(BUILD)/signoff/nfa_engine
+TILE_SIGNED_V   = $(SIGNED_TILE)/layout/final.v
+ENGINE_SIGNED_V = $(SIGNED_ENGINE)/layout/final.v
+
+CHECK_VTS      := RVT LVT SLVT
+CHECK_LEFS      = $(call cell_lefs,$(CHECK_VTS))
+CHECK_RTL       = $(sort $(TILE_RTL) $(ENGINE_RTL))
+KIT_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+KIT_GATE_MODELS = $(KIT_CELL_MODELS) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+# The SRAM model of the testbench and the packages it imports
+SRAM_MODEL := model/nfa_model.sv tb/nfa_tb_pkg.sv tb/models/fakeram7_256x32.sv
+
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so run-time copies with the other names stand in for them.
+CELL_MODEL_DIR := $(BUILD)/cell_models
+GATE_MODELS     = $(KIT_GATE_MODELS) $(CELL_MODEL_DIR)/asap7_L.v $(CELL_MODEL_DIR)/asap7_SL.v
+
+$(CELL_MODEL_DIR)/asap7_%.v: $(KIT_GATE_MODELS)
+	mkdir -p $(dir $@)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# $(call file_list,FILE,SOURCES) writes one source a line.
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(abspath $(2)) > $(1)
+
+# $(call require,FILES) stops on the first input that is not there.
+require = for file in $(1); do test -e $$file || { echo "missing file $$file"; exit 1; }; done
+
+# The simulator and its options come from tools/tools.mk.
+sim_required = $(if $(value simulate),,$(error tools/tools.mk defines no simulate))
+
+# $(call expect_failure,LOG,PATTERN) follows a command that must have failed,
+# and passes only when its log holds the check's own message.
+expect_failure = test $$? -ne 0 && grep -E '$(2)' $(1)
+
+.PHONY: own-checks own-checks-fail check-flat-timing check-ir-maps check-targets check-scan check-xcheck \
+        check-flat-timing-fails check-ir-maps-fails check-targets-fails check-scan-fails check-xcheck-fails \
+        scan-tile scan-engine xcheck-rtl xcheck-netlist
+
+own-checks:      check-flat-timing check-ir-maps check-targets check-scan check-xcheck
+own-checks-fail: check-flat-timing-fails check-ir-maps-fails check-targets-fails check-scan-fails check-xcheck-fails
+
+# The targets read the skew from the flat timing reports, so these run in
+# order.
+.NOTPARALLEL: own-checks own-checks-fail
+
+# ---------------------------------------------------------------------------
+# Flat timing of the engine with its eight tiles
+# ---------------------------------------------------------------------------
+FLAT_DIR       := $(BUILD)/flat
+FLAT_SKEW_PS   := 100
+FLAT_SDC_func  := constraints/nfa_engine.sdc
+FLAT_SDC_shift := constraints/nfa_engine_shift.sdc
+FLAT_RUNS      := func-SS func-FF shift-SS shift-FF
+
+# $(call flat_settings,MODE,CORNER,SDC,STEM) sets up one session.
+flat_settings = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(abspath $(3)) FLAT_REPORT=$(abspath $(4)).rpt \
+    FLAT_LIBS="$(call liberty,$(CHECK_VTS),$(2)) $(ENGINE_SRAM_LIB)" \
+    FLAT_TOP=nfa_engine FLAT_BLOCK=nfa_tile FLAT_BLOCK_COUNT=8 FLAT_MACROS=fakeram7_256x32 FLAT_SKEW_LIMIT=$(FLAT_SKEW_PS) \
+    FLAT_TOP_NETLIST=$(abspath $(ENGINE_SIGNED_V)) FLAT_TOP_SPEF=$(abspath $(SIGNED_ENGINE))/parasitics/$(2).spef \
+    FLAT_BLOCK_NETLIST=$(abspath $(TILE_SIGNED_V)) FLAT_BLOCK_SPEF=$(abspath $(SIGNED_TILE))/parasitics/$(2).spef
+
+# $(call flat_timing,MODE,CORNER,SDC,STEM)
+define flat_timing
+	mkdir -p $(dir $(4)) && rm -f $(4).rpt
+	$(call flat_settings,$(1),$(2),$(3),$(4)) $(call layout,scripts/flat_timing.tcl,$(4).log)
+	grep '^flat:' $(4).log
+endef
+
+check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_SDC_$(word 1,$(subst -, ,$*))),$(FLAT_DIR)/$*)
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# A tile whose clock arrives late must break the skew target.
+FLAT_LATE := $(FLAT_DIR)/fails/func-SS
+
+check-flat-timing-fails:
+	mkdir -p $(dir $(FLAT_LATE))
+	$(call flat_settings,func,SS,tests/cases/nfa_engine_tile_clock_late.sdc,$(FLAT_LATE)) \
+	    $(call layout_fails,scripts/flat_timing.tcl,$(FLAT_LATE).log,clk skew [0-9.]+ ps over)
+
+# ---------------------------------------------------------------------------
+# IR maps of the eight placements
+# ---------------------------------------------------------------------------
+IR_DIR := $(BUILD)/ir
+IR_MAP  = $(PYTHON) scripts/ir_map.py --top $(SIGNED_ENGINE) --tile $(SIGNED_TILE) --limit-pct 2.4 --sram-mw 2.0
+
+check-ir-maps:
+	$(IR_MAP) --out $(IR_DIR)
+
+# An SRAM counted below its 2.0 mW must fail.
+check-ir-maps-fails:
+	mkdir -p $(IR_DIR)
+	$(IR_MAP) --out $(IR_DIR)/fails --power tests/cases/sram_power_low.tsv > $(IR_DIR)/fails.log 2>&1; \
+	    $(call expect_failure,$(IR_DIR)/fails.log,^FAIL  sram power .* below 2.0 mW)
+
+# ---------------------------------------------------------------------------
+# Own targets: threshold voltages, outline, channels, layers and skew
+# ---------------------------------------------------------------------------
+TARGETS_DIR := $(BUILD)/targets
+OWN_TARGETS  = $(PYTHON) scripts/own_targets.py --tile-synth $(TILE_NETLIST) \
+               --tile-def $(SIGNED_TILE)/layout/final.def --engine-netlist $(ENGINE_SIGNED_V) \
+               --engine-def $(SIGNED_ENGINE)/layout/final.def $(addprefix --lef ,$(CHECK_LEFS)) --flat $(FLAT_DIR)
+
+check-targets:
+	mkdir -p $(TARGETS_DIR)
+	$(OWN_TARGETS) --tile-netlist $(TILE_SIGNED_V) | tee $(TARGETS_DIR)/targets.txt; exit $${PIPESTATUS[0]}
+
+# A tile netlist with half its cells on SLVT must fail.
+check-targets-fails:
+	mkdir -p $(TARGETS_DIR)
+	$(OWN_TARGETS) --tile-netlist tests/cases/tile_slvt_heavy.v > $(TARGETS_DIR)/fails.log 2>&1; \
+	    $(call expect_failure,$(TARGETS_DIR)/fails.log,^FAIL  slvt tile )
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------------------
+SCAN_DIR       := $(BUILD)/scan
+SCAN_MAX_FLOPS := 2200
+
+# $(call scan_chains,DIR,TOP,CHAINS,NETLISTS) traces the chains into the
+# testbench's table.
+define scan_chains
+	mkdir -p $(1)
+	$(PYTHON) scripts/scan_chains.py $(addprefix --netlist ,$(4)) --top $(2) --chains $(3) \
+	    --max-length $(SCAN_MAX_FLOPS) --package $(1)/scan_chains_pkg.sv $(5)
+endef
+
+# $(call scan_shift,DIR,NETLISTS,DUT) runs the shift testbench.
+define scan_shift
+	$(sim_required)
+	$(call file_list,$(1)/files.f,$(GATE_MODELS) $(2) $(1)/scan_chains_pkg.sv $(3) tests/scan/scan_shift_tb.sv)
+	$(call simulate,$(1)/files.f,scan_shift_tb,$(SIM_GATE_FLAGS)) > $(1)/shift.log 2>&1; status=$$?; \
+	    grep -E '^scan:|SCAN' $(1)/shift.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(1)/shift.log
+endef
+
+check-scan: scan-tile scan-engine
+
+scan-tile: $(GATE_MODELS)
+	$(call require,$(TILE_SIGNED_V))
+	$(call scan_chains,$(SCAN_DIR)/tile,nfa_tile,4,$(TILE_SIGNED_V))
+	$(call scan_shift,$(SCAN_DIR)/tile,$(TILE_SIGNED_V),tests/scan/tile_scan_dut.sv)
+
+scan-engine: $(GATE_MODELS)
+	$(call require,$(TILE_SIGNED_V) $(ENGINE_SIGNED_V))
+	$(call scan_chains,$(SCAN_DIR)/engine,nfa_engine,20,$(TILE_SIGNED_V) $(ENGINE_SIGNED_V))
+	$(call scan_shift,$(SCAN_DIR)/engine,$(TILE_SIGNED_V) $(ENGINE_SIGNED_V) $(SRAM_MODEL),tests/scan/engine_scan_dut.sv)
+
+# The tile with one scan input opened, checked against the chains of the
+# real netlist, must fail.
+check-scan-fails: $(GATE_MODELS)
+	$(call require,$(TILE_SIGNED_V))
+	$(call scan_chains,$(SCAN_DIR)/cut,nfa_tile,4,$(TILE_SIGNED_V),--cut $(SCAN_DIR)/cut/nfa_tile_cut.v)
+	$(call scan_shift,$(SCAN_DIR)/cut,$(SCAN_DIR)/cut/nfa_tile_cut.v,tests/scan/tile_scan_dut.sv); \
+	    $(call expect_failure,$(SCAN_DIR)/cut/shift.log,SCAN FAIL [0-9]+ of)
+
+# ---------------------------------------------------------------------------
+# Control outputs known after reset
+# ---------------------------------------------------------------------------
+XCHECK_DIR := $(BUILD)/xcheck
+
+# $(call xcheck,DIR,SOURCES,FLAGS,ARGUMENTS) takes more arguments for the
+# simulator from the file ARGUMENTS.
+define xcheck
+	$(sim_required)
+	$(call file_list,$(1)/files.f,$(2) $(SRAM_MODEL) tests/xcheck/xcheck_tb.sv)$(if $(4), && cat $(4) >> $(1)/files.f)
+	$(call simulate,$(1)/files.f,xcheck_tb,$(3)) > $(1)/xcheck.log 2>&1; status=$$?; \
+	    grep -E '^xcheck:|XCHECK' $(1)/xcheck.log; test $$status -eq 0 && grep -q '^XCHECK PASS' $(1)/xcheck.log
+endef
+
+check-xcheck: xcheck-rtl xcheck-netlist
+
+# The RTL's clock gate wrapper holds a kit cell.
+xcheck-rtl:
+	$(call xcheck,$(XCHECK_DIR)/rtl,$(KIT_CELL_MODELS) $(CHECK_RTL),)
+
+xcheck-netlist: $(GATE_MODELS)
+	$(call require,$(TILE_SIGNED_V) $(ENGINE_SIGNED_V))
+	$(call xcheck,$(XCHECK_DIR)/netlist,$(GATE_MODELS) $(TILE_SIGNED_V) $(ENGINE_SIGNED_V),$(SIM_GATE_FLAGS))
+
+# Without a reset pulse the control outputs stay unknown, which must fail.
+check-xcheck-fails:
+	$(call xcheck,$(XCHECK_DIR)/fails,$(KIT_CELL_MODELS) $(CHECK_RTL),,tests/cases/xcheck_no_reset.f); \
+	    $(call expect_failure,$(XCHECK_DIR)/fails/xcheck.log,XCHECK FAIL [0-9]+ of)
