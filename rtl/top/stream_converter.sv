@@ -188,7 +188,9 @@ module stream_converter (
     end
   end
 
-  assign busy = head_valid | tail_valid | issue_valid | sram_pending | class_pending
-              | update_pending | halt;
+  // An open packet counts as busy, so that configuration is never changed
+  // between two bytes of one packet after ENABLE is cleared.
+  assign busy = in_packet | head_valid | tail_valid | issue_valid | sram_pending
+              | class_pending | update_pending | halt;
 
 endmodule
