@@ -9,15 +9,16 @@ Snaefell-NFA Integration Notes
 Block
 -----
 
-Snaefell-NFA is delivered as the hardened engine ``nfa_engine``, an L of about
-730 x 378 um that wraps the corner of the packet buffer's SRAM bank, with the
-notch of about 570 x 300 um blocked on every layer. It contains eight
+Snaefell-NFA is delivered as the hardened engine ``nfa_engine``, an L in a
+700.704 x 377.190 um box that wraps the corner of the packet buffer's SRAM
+bank. The notch of 544.536 x 290.520 um, whose lower-left corner lies at
+(156.168, 86.670) um, is blocked on every layer. It contains eight
 placements of the hardened tile ``nfa_tile`` and eight class SRAMs. The
 engine takes the parser's byte stream on its west edge, sends match events to
 the host queues from its south edge, and is configured over APB. Its ports
 and registers are specified in the Snaefell-NFA Interface, and its design in
-the Snaefell-NFA Specification. Sizes given here are estimates until the
-routed layout replaces them.
+the Snaefell-NFA Specification. Sizes given here are those of the final
+layout.
 
 --------------
 Hand-off views
@@ -27,9 +28,9 @@ Hand-off views
 into ``build/handoff/``. The files are listed below, where LEVEL is
 ``nfa_engine`` or ``nfa_tile``.
 
-===========  ====================================================  ===============================================
+===========  ====================================================  ================================================
 View         Path                                                  Content
-===========  ====================================================  ===============================================
+===========  ====================================================  ================================================
 GDS          ``build/handoff/LEVEL/LEVEL.gds``                     layout, the tile's GDS merged into the engine's
 LEF          ``build/handoff/LEVEL/LEVEL.lef``                     abstract with pins, obstructions and the notch
 Liberty      ``build/handoff/LEVEL/LEVEL_CORNER.lib``              timing model, CORNER is ``ss``, ``tt`` or ``ff``
@@ -37,7 +38,7 @@ Netlist      ``build/handoff/LEVEL/LEVEL.v``                       final netlist
 SPEF         ``build/handoff/LEVEL/LEVEL.spef``                    parasitics from the kit's single set of rules
 SDC          ``build/handoff/LEVEL/LEVEL_MODE.sdc``                constraints, MODE is ``func`` or ``shift``
 IR maps      ``build/handoff/nfa_engine/ir/``                      static drop per placement and of the top
-===========  ====================================================  ===============================================
+===========  ====================================================  ================================================
 
 Each Liberty view is written for one corner. The SRAM's own model has a
 typical view only, so arcs through the class SRAMs are estimates at the slow
@@ -78,9 +79,9 @@ The parser must follow the rules below, which the engine cannot check.
 * Clearing ``CTRL.ENABLE`` stops the input at the end of the packet in
   progress, not at once. The parser should send every packet in full, so that
   the input stops within one packet.
-* Software that stops the engine to reconfigure it must learn from the parser
-  that the packet in progress has been delivered, because ``STATUS.BUSY`` can
-  read 0 between two beats of an unfinished packet.
+* ``STATUS.BUSY`` stays 1 while a packet is open, so software that stops the
+  engine to reconfigure it waits for the parser to finish the packet in
+  progress. A parser that never sends the last beat keeps the engine busy.
 
 ----------------------
 Power-up configuration
@@ -93,11 +94,11 @@ unknown values after power-up. Every word must be loaded before
 1. Start both clocks, hold ``rst_n`` and ``presetn`` low for at least 50 ns,
    and release them.
 2. Wait until ``PSTATUS.CORE_RESET`` reads 0, and check that ``ID`` reads
-   0x4E467100.
+   0x4E4670FC.
 3. Run the memory BIST if it is wanted (section 6), because it overwrites the
    class memories.
-4. Write every configuration word of every tile: the 256 state words, the 8
-   follow links, the 4 repetition units and their 4 bounds, 272 words per
+4. Write every configuration word of every tile: the 252 state words, the 8
+   follow links, the 4 repetition units and their 4 bounds, 268 words per
    tile. Words common to all tiles are written once through ``TILE_ALL``. A
    state that no rule uses is written as 0x0000001F (class select 31, no
    flags), and an unused link or unit with its enable bit at 0.
@@ -161,14 +162,15 @@ Power, bumps and IR
 Supply comes from bumps at 40 um pitch over the L only, in a checkerboard of
 VDD and VSS. Bump (i, j) is centred at (20 + 40 i, 20 + 40 j) um from the
 lower-left corner of the bounding box and carries VDD where i + j is even, so
-the bump at (20, 20) um is VDD. The estimated outline holds 64 bumps, 32 of
-each net, 36 in two rows along the south leg and 28 in the four columns of
-the west leg. M8 and M9 of the engine carry power only.
+the bump at (20, 20) um is VDD. A bump is placed where its whole 16 um pad
+lies over the L. The final outline holds 62 bumps, 31 of each net, 34 in two
+rows along the south leg and 28 in the four columns of the west leg. M8 and
+M9 of the engine carry power only.
 
 The static drop is limited to 2.4% per rail at the power virus's power, which
 is 3% at 1.25 times that power. It is shared as 1.6% for the engine's grid
 and 0.8% for the tile's. ``build/handoff/nfa_engine/ir/`` holds one map for
 each of the eight tile placements, in which the engine's drop at that tile's
 pins is added to the tile's own map, and one map of the engine's top-level
-cells. Each SRAM is counted at its Liberty power of about 2.9 mW, above the
-2.0 mW that the requirements give.
+cells. Each SRAM is counted at its Liberty power, 2.82 to 2.86 mW under the
+power virus, above the 2.0 mW that the requirements give.

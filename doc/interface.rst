@@ -118,7 +118,7 @@ Bits     Field        Content
 =======  ===========  ===================================================================
 [15:0]   offset       position of the byte in its packet, 0 for the first, modulo 65,536
 [31:16]  tag          packet sequence number, 0 for the first packet after a core reset
-[40:32]  state        accepting state within the tile, 0 to 255
+[40:32]  state        accepting state within the tile, 0 to 251
 [43:41]  tile         tile number, 0 to 7
 [63:44]  reserved     0
 =======  ===========  ===================================================================
@@ -149,6 +149,9 @@ the byte's issue, when no event is queued ahead of it and the host is ready.
 No event leaves earlier than that. The output carries one event per cycle, so
 the k-th event of one byte leaves at least k-1 cycles after the first. The
 limit is 12 cycles for the first event of a byte without backpressure.
+Counted from the edge at which the beat is taken, one edge before the issue
+of its first byte, the same event leaves after 10 edges, which is the figure
+``bench_match_latency_cycles`` of the testbench.
 
 -----------------
 Clocks and resets
@@ -190,7 +193,7 @@ without ``pprot`` or ``pstrb``. Every signal is sampled at the rising edge of
 ``apb_penable`` = 0, then an access phase with both at 1, which ends at the
 edge at which ``apb_pready`` is 1. ``apb_pslverr`` and, for a read,
 ``apb_prdata`` are valid at that edge. Every access reads or writes a whole
-32-bit word, and ``apb_paddr[1:0]`` is ignored.
+32-bit word at an aligned address (section 6.2).
 
 The ``pclk``-domain registers ``ID`` and ``PSTATUS`` answer with
 ``apb_pready`` = 1 in the first access cycle, so their transfers take two
@@ -205,10 +208,11 @@ A core-side write has taken effect in the core when its transfer completes.
 Address map
 ~~~~~~~~~~~
 
-The register map is listed below, in byte addresses. An unmapped address
-completes with ``apb_pslverr`` and has no effect. A read of a write-only
-location or a write to a read-only one completes with ``apb_pslverr`` and has
-no effect.
+The register map is listed below, in byte addresses. An unmapped or
+unaligned address completes with ``apb_pslverr`` and has no effect, and so
+does an access in the wrong direction (a read of ``BIST``, ``CLASS_ALL`` or
+``TILE_ALL``, or a write to ``ID``, ``PSTATUS`` or ``STATUS``). The ``pclk``
+side answers these itself, without a request to the core.
 
 ==================================  =================  ======  ======  ===========================================
 Address                             Name               Domain  Access  Content
@@ -236,33 +240,38 @@ The fields of each register are listed below. Bits that are not listed read 0
 and ignore writes. Reset values apply to the reset of the register's own
 domain.
 
-========  =======  ================  ======  ======  ==========================================================================
+========  =======  ================  ======  ======  ====================================================================================
 Register  Bits     Field             Access  Reset   Description
-========  =======  ================  ======  ======  ==========================================================================
+========  =======  ================  ======  ======  ====================================================================================
 ID        [31:16]  ``MAGIC``         RO      0x4E46  constant
 ID        [15:12]  ``TILES``         RO      7       number of tiles less one
-ID        [11:0]   ``STATES``        RO      0x100   states per tile (256)
+ID        [11:0]   ``STATES``        RO      0x0FC   states per tile (252)
 PSTATUS   [0]      ``CORE_RESET``    RO      -       1 while the core domain is in reset, synchronized to ``pclk``
 CTRL      [0]      ``ENABLE``        RW      0       1 lets the converter take new packets
 STATUS    [0]      ``ENABLE``        RO      0       value of ``CTRL.ENABLE``
-STATUS    [1]      ``BUSY``          RO      0       1 while a byte has not passed its accept snapshot, or the halt is asserted
+STATUS    [1]      ``BUSY``          RO      0       1 while a packet is open, a byte has not passed its accept snapshot, or the halt is asserted
 STATUS    [2]      ``BIST_RUNNING``  RO      0       1 while BIST runs
 STATUS    [3]      ``BIST_DONE``     RO      0       set when BIST ends, cleared by the next start or a core reset
 STATUS    [4]      ``HALT``          RO      0       1 while the halt is asserted
 STATUS    [15:8]   ``BIST_FAIL``     RO      0       bit t set if SRAM t returned a wrong word, cleared by a start
-BIST      [0]      ``START``         WO              writing 1 starts March C- on all eight SRAMs, writing 0 does nothing
+BIST      [0]      ``START``         WO              writing 1 starts March C- on all eight SRAMs, writing 0 does nothing and is no error
 CLASS     [31:0]   ``CLASSES``       RW      none    bit c = 1 puts byte b in class c, class 31 is ignored by the tiles
 TILE      [31:0]   word a            RW      none    configuration word (section 9.3)
-========  =======  ================  ======  ======  ==========================================================================
+========  =======  ================  ======  ======  ====================================================================================
 
-``ID`` reads 0x4E467100. ``PSTATUS.CORE_RESET`` follows the reset state of
-the core domain within 3 ``pclk`` cycles. In the first 3 ``pclk`` cycles after
-an APB reset its value is not specified. ``STATUS.BUSY``
-covers the converter buffer, the issue register, the SRAM stage, the class
-registers and the state update. It can be 0 between two beats of a packet
-that has not ended, so software that stops the engine to reconfigure it must
-know from the parser that the packet has been delivered. BIST takes about
-10 x 256 ``clk`` cycles and leaves every word of a good SRAM at 0.
+``ID`` reads 0x4E4670FC. ``PSTATUS.CORE_RESET`` follows the reset state of
+the core domain within 3 ``pclk`` cycles. Its synchronizer is not reset, so it
+reads the true state from the first access after an APB reset.
+
+``STATUS.BUSY`` covers an open packet (a beat without ``tlast`` accepted and
+the packet not ended), the converter buffer, the issue register, the SRAM
+stage, the class registers, the update stage and the halt, so it reads 1
+until the last byte of the packet in progress has passed its accept snapshot.
+The converter issues no
+byte during a ``CLASS``, ``CLASS_ALL``, ``TILE`` or ``TILE_ALL`` access that
+is served, nor while BIST runs. BIST takes about 10 x 256 ``clk`` cycles, ten
+operations on each of the 256 words of every SRAM, and leaves every word of a
+good SRAM at 0.
 
 -------------------
 Where requests meet
@@ -293,6 +302,9 @@ or resource is listed below. Where the order is free, the table says so.
 | runs                                   | ``ENABLE`` = 0 while BIST runs completes without error and     |
 |                                        | changes nothing.                                               |
 +----------------------------------------+----------------------------------------------------------------+
+| ``BIST`` written with bit 0 = 0        | Completes without error and has no effect, whatever the state  |
+|                                        | of the engine or BIST.                                         |
++----------------------------------------+----------------------------------------------------------------+
 | ``CTRL.ENABLE`` = 0 written while a    | Completes without error. Beats of the packet are accepted and  |
 | packet is in progress                  | scanned up to and including its ``tlast`` beat, and            |
 |                                        | ``s_axis_tready`` then stays 0. Events of the packet are       |
@@ -313,12 +325,12 @@ or resource is listed below. Where the order is free, the table says so.
 | about 3 ``clk`` and 3 ``pclk`` cycles  | normally. Software waits for ``PSTATUS.CORE_RESET`` = 0 before |
 | after ``rst_n`` rises                  | its first core-side access.                                    |
 +----------------------------------------+----------------------------------------------------------------+
-| ``rst_n`` falls during a core-side     | Order free. The transfer completes with ``apb_pslverr``, or    |
-| access                                 | normally if the core finished the access before the reset      |
-|                                        | reached it. After ``apb_pslverr`` a write may or may not have  |
-|                                        | taken effect. After the reset the core side serves no request  |
-|                                        | until it has seen the request level low, so the interrupted    |
-|                                        | request is never served twice.                                 |
+| ``rst_n`` falls during a core-side     | Order free. The transfer completes normally if its acknowledge |
+| access                                 | reached the ``pclk`` side before the core reset did, and with  |
+|                                        | ``apb_pslverr`` otherwise. After ``apb_pslverr`` a write may   |
+|                                        | or may not have taken effect. After the reset the core side    |
+|                                        | serves no request until it has seen the request level low, so  |
+|                                        | the interrupted request is never served twice.                 |
 +----------------------------------------+----------------------------------------------------------------+
 | ``presetn`` falls during a core-side   | The transfer is abandoned (``apb_pready`` stays 0 during the   |
 | access                                 | reset). The core side finishes the access, and a write may or  |
@@ -377,8 +389,9 @@ Chain           Path                                                     Clock
 ==============  =======================================================  ========
 
 In the RTL every ``scan_out`` bit is 0, because the chains are stitched in
-layout. Each chain's length and polarity (the kit's scan flop has only a QN
-output) are recorded by the stitching.
+layout. The length of each chain as stitched is given in the Snaefell-NFA
+Specification, section 5.4, and its polarity (the kit's scan flop has only a
+QN output) is recorded by the stitching.
 
 --------------
 Tile interface
@@ -388,11 +401,11 @@ Tile ports
 ~~~~~~~~~~
 
 The tile ``nfa_tile`` is a hardened block with the ports below, all on
-``clk``. Its parameter ``STATES`` is 256.
+``clk``. Its parameter ``STATES`` is 252.
 
-==================  =====  =====  ================================================================
+==================  =====  =====  ====================================================================
 Name                Dir.   Width  Description
-==================  =====  =====  ================================================================
+==================  =====  =====  ====================================================================
 ``clk``             in     1      core clock
 ``rst_sync``        in     1      synchronous reset, active high
 ``class_vec``       in     32     class vector of the current byte, registered in the spine
@@ -414,7 +427,7 @@ Name                Dir.   Width  Description
 ``scan_en``         in     1      scan enable and clock-gate test enable
 ``scan_in``         in     4      scan chain inputs
 ``scan_out``        out    4      scan chain outputs, 0 in the RTL
-==================  =====  =====  ================================================================
+==================  =====  =====  ====================================================================
 
 Tile timing
 ~~~~~~~~~~~
@@ -460,22 +473,22 @@ Other addresses read 0 and ignore writes, and unused bits of a word read 0.
 =====================  =======  ==============  =================================================
 ``cfg_addr``           Bits     Field           Meaning
 =====================  =======  ==============  =================================================
-0x000 + s, s < 256     [4:0]    class select    class bit of the state, 31 is the empty class
+0x000 + s, s < 252     [4:0]    class select    class bit of the state, 31 is the empty class
 0x000 + s              [5]      self loop       the state stays active on its own class
 0x000 + s              [6]      start anchored  start at the first byte of a packet
 0x000 + s              [7]      start every     start at every byte
 0x000 + s              [8]      accept          an active state gives an event
-0x800 + l, l = 0 to 7  [8:0]    source          follow link source, 256 and above read 0
-0x800 + l              [24:16]  destination     256 and above drive no state
+0x800 + l, l = 0 to 7  [8:0]    source          follow link source, 252 and above read 0
+0x800 + l              [24:16]  destination     252 and above drive no state
 0x800 + l              [31]     enable          the link is used
-0x810 + u, u = 0 to 3  [8:0]    source S        repetition source, 256 and above are never active
+0x810 + u, u = 0 to 3  [8:0]    source S        repetition source, 252 and above are never active
 0x810 + u              [24:16]  destination D   state that receives the repeat term
 0x810 + u              [31]     enable          the unit is used
 0x818 + u, u = 0 to 3  [7:0]    m               lower bound of the run, at least 1
 0x818 + u              [15:8]   n               upper bound of the run
 =====================  =======  ==============  =================================================
 
-Through APB, word a of tile t is ``TILE[t][a]`` at 0x40000 + t x 0x4000 + a x 4.
-A state that is not used by any rule should be written with class select 31
-and no flags, so that it can never become active.
-
+Through APB, word a of tile t is ``TILE[t][a]``, at the byte address
+0x40000 + t x 0x4000 + a x 4. A state that is not used by any rule should be
+written with class select 31 and no flags, so that it can never become
+active.

@@ -33,25 +33,26 @@ Configuration, class memory and memory BIST are reached over APB on a separate
 Main figures
 ~~~~~~~~~~~~
 
-The main figures are listed below. Cell counts and sizes are planning
-estimates, which the first synthesis and floorplan replace.
+The main figures are listed below. Cell counts are those of the first
+synthesis, outlines are those of the routed layouts, and the plan's estimates
+are given beside them.
 
-==================================  ==============================================
+==================================  ====================================================================
 Item                                Value
-==================================  ==============================================
+==================================  ====================================================================
 Core clock ``clk``                  1.0 GHz at SS (0.63 V, 100 C)
 APB clock ``pclk``                  100 MHz, asynchronous to ``clk``
 Scan shift                          100 MHz on ``clk`` and ``pclk``
 Throughput                          1 byte per ``clk`` cycle without backpressure
-Match latency                       9 cycles from byte issue (limit 12)
-States per tile (``STATES``)        256 (192 to 384 accepted)
-States per engine                   2,048
-Cells per tile                      26,000 (estimate)
-Cells at the top, tiles excluded    14,000 (estimate)
+Match latency                       9 cycles from byte issue (limit 12, section 4)
+States per tile (``STATES``)        252 (192 to 384 accepted)
+States per engine                   2,016
+Cells per tile                      25,316 logic cells and 4,380 flops (estimate 26,000 cells)
+Cells at the top, tiles excluded    about 7,900 (estimate 14,000, section 3.1)
 Class SRAM                          8 x ``fakeram7_256x32``, 8.36 x 42.0 um
-Tile outline                        132 x 66 um (estimate, section 6.1)
-Engine outline                      L in a 730 x 378 um box (estimate, section 6.2)
-==================================  ==============================================
+Tile outline                        126.144 x 62.640 um (estimate 132 x 66 um, section 6.1)
+Engine outline                      L in a 700.704 x 377.190 um box (estimate 730 x 378 um, section 6.2)
+==================================  ====================================================================
 
 ----
 Tile
@@ -60,13 +61,14 @@ Tile
 States and next-state logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tile holds ``STATES`` states (256, and the top never overrides the
-parameter). Each state has a 5-bit class select, a self-loop flag, a
-start-anchored flag, a start-every-byte flag, an accept flag and an active
-bit. The class select picks one of the 32 class bits of the current byte.
-Class select 31 is the empty class. It is forced to 0 inside the tile whatever
-the SRAM holds, so a state that selects it is never active and can separate
-two branches of a rule that would otherwise shift into each other.
+A tile holds ``STATES`` states (252, and the top never overrides the
+parameter). Section 5.4 gives the reason for 252. Each state has a 5-bit class
+select, a self-loop flag, a start-anchored flag, a start-every-byte flag, an
+accept flag and an active bit. The class select picks one of the 32 class bits
+of the current byte. Class select 31 is the empty class. It is forced to 0
+inside the tile whatever the SRAM holds, so a state that selects it is never
+active and can separate two branches of a rule that would otherwise shift into
+each other.
 
 The state update happens on a ``clk`` edge at which ``byte_valid`` is 1 and
 ``halt`` is 0. At any other edge the active vector, the repetition counters,
@@ -208,8 +210,14 @@ At most three snapshots arrive after the count reaches the threshold, so the
 threshold is D - 3. The threshold must be at least 1, because a threshold of 0
 would hold the engine at all times, so the smallest queue is D = 4, with
 ``hold`` set while the FIFO holds at least 1 entry. The FIFO then never
-overflows, and no match is dropped. The testbench checks this through the
-event stream, in which no event may be missing.
+overflows, and no match is dropped.
+
+The tile has no assertion on the FIFO, because gate simulation starts from
+random states. An overflow would overwrite a snapshot, whose events then never
+arrive, and the testbench's scoreboard reports every missing event. A hold
+threshold two entries late (``tests/faults/late_hold.patch``) failed nine of
+the eleven testbench runs, and it is one of the planted faults of the tile's
+sign-off.
 
 Tag wrap
 ~~~~~~~~
@@ -217,12 +225,12 @@ Tag wrap
 An event must leave before its tag can be reused. An event waits longest when
 its tile's working register and all D FIFO entries hold snapshots in which
 every state accepts, and the merge serves all eight tiles in turn. It then
-waits at most 8 x (D + 1) x ``STATES`` = 8 x 5 x 256 = 10,240 cycles. The tag
+waits at most 8 x (D + 1) x ``STATES`` = 8 x 5 x 252 = 10,080 cycles. The tag
 needs 65,536 packets to wrap, and every packet takes at least one cycle, so the
 tag cannot wrap while an event waits. Host backpressure does not lengthen the
 bound counted in updates, because the match queue's almost-full level halts
-every update while the queue cannot drain. A testbench assertion checks the
-distance between each event's tag and the tag of the current packet.
+every update while the queue cannot drain. The testbench checks, for every
+event, the distance between its tag and the tag of the current packet.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,7 +241,7 @@ registered, with one cycle of latency. The configuration word map is given in
 the Snaefell-NFA Interface, section 9.3. These registers and the class memory
 have no reset and keep their contents through a core reset. After power-up
 software must write every configuration word before it sets ``CTRL.ENABLE``.
-The registers are grouped behind clock gates that the write decode enables
+Each word has its own clock gate, which the write decode enables
 (section 5.5).
 
 ---
@@ -246,19 +254,33 @@ Units
 The top contains the units below. The pipeline stage of each is given in
 section 4.
 
-====================  ======================================================================
+====================  ============================================================================
 Unit                  Function
-====================  ======================================================================
+====================  ============================================================================
 Width converter       two-beat buffer, issues each byte whose ``tkeep`` bit is set
 Class RAMs            ``class_ram`` around ``fakeram7_256x32``, read every cycle
 Class registers       32 class bits, ``byte_valid`` and ``byte_sop``, one set next to each tile
 Halt control          one registered halt from the tiles' ``hold`` and the match queue level
-Match merge           round-robin grant over the eight tiles, valid/ready pipeline to the corner
+Event path            a two-entry buffer beside each tile and one at the corner for each tile
+Match merge           round-robin grant over the eight tiles into the match queue
 Match queue           16 events of 64 bits with an output register
+Tile access           address, data and strobe registers and a read data register beside each tile
 APB slave             register map in the ``pclk`` domain, handshake to the ``clk`` domain
 Memory BIST           March C- on all eight SRAMs in parallel
 Reset synchronizers   one ``reset_sync`` per domain, one registered reset copy per tile
-====================  ======================================================================
+====================  ============================================================================
+
+The top came to about 7,900 cells at the first synthesis, against the 14,000
+estimated in the plan, with 3,289 flops. It needs fewer cells than planned
+because most of its logic is registers with a single level of selection in
+front of them. The event path is 16 two-entry buffers of 41 bits, whose
+entries are loaded through clock gates instead of hold multiplexers, and the
+match queue's entries are gated in the same way. The merge is one AND-OR
+level over eight requests, and the converter, class stages and register block
+hold little logic besides their registers. The count is what the function
+needs, and nothing was added or removed to bring it nearer the estimate.
+The 256 flops of the read data registers beside the tiles were added after
+the first placement (section 7.6).
 
 Width converter
 ~~~~~~~~~~~~~~~
@@ -282,12 +304,16 @@ in every cycle. The following rules set its behaviour at packet boundaries.
   engine cannot tell it from a new packet and would let anchored rules fire on
   it.
 
-``STATUS.BUSY`` is 1 while any byte in the converter buffer, the issue
-register, the SRAM stage or a class register has not yet passed its accept
-snapshot, or while ``halt`` is asserted. Configuration is refused while it is
-1 (section 3.5). Note that ``BUSY`` can be 0 between two beats of a packet that
-has not yet ended, so software that stops the engine to reconfigure it must
-know that the parser has delivered the whole packet.
+``STATUS.BUSY`` is 1 while a packet is open in the converter (a beat without
+``tlast`` has been accepted and the packet has not ended), while a byte is in
+the converter buffer, the issue register, the SRAM stage, a class register or
+the update stage, and while ``halt`` is asserted. It therefore stays 1 until
+the last byte of the packet in progress has passed its accept snapshot. Class
+memory and tile accesses and BIST starts are refused while it is 1 (section
+3.5), so configuration never changes between two bytes of one packet. The
+converter also stops issuing bytes during every class memory and tile access
+and while BIST runs, so the stream never shares the SRAM port or the
+configuration bus with them.
 
 Class memories and halt
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,14 +342,14 @@ Match merge and match queue
 
 Each tile's event register feeds a spine event register next to the tile, a
 two-entry skid buffer whose ready is registered back to the tile. The events
-then pass an event register at the corner and a round-robin merge over the
-eight tiles into the match queue. The queue holds 16 events of 64 bits and has
-an output register that drives ``m_axis_tdata`` and ``m_axis_tvalid``. Every
-stage from a tile to the queue is valid/ready, and the merge grants nothing
-while the queue is full, so no event is dropped under any backpressure. The
-queue asks for a halt when 4 or fewer entries are free. This level sets only
-how early the byte stream stops, since events already in flight are held by
-valid/ready.
+then pass a second two-entry buffer of the same kind at the corner and a
+round-robin merge over the eight tiles into the match queue. The queue holds
+16 events of 64 bits and has an output register that drives ``m_axis_tdata``
+and ``m_axis_tvalid``. Every stage from a tile to the queue is valid/ready,
+and the merge grants nothing while the queue is full, so no event is dropped
+under any backpressure. The queue asks for a halt when 4 or fewer entries are
+free. This level sets only how early the byte stream stops, since events
+already in flight are held by valid/ready.
 
 Events leave in byte order per tile, and in state order within a byte. The
 order between tiles is set by the round-robin grant and is not specified. The
@@ -339,6 +365,9 @@ four-phase handshake. The request is a level from ``pclk`` and the
 acknowledge a level from ``clk``, each crossing through a two-flop
 ``sync_bit``. Address, write data and direction stay stable while the request
 is high, and read data and error stay stable while the acknowledge is high.
+These synchronizers are not reset (section 5.3). A tile read passes the
+tile's own read data register and a second register beside the tile before
+it reaches the register block (section 7.6).
 
 Class memory, tile configuration and BIST start share the SRAM port or the
 tiles' configuration bus with the stream. An access to them is refused with
@@ -346,20 +375,21 @@ tiles' configuration bus with the stream. An access to them is refused with
 ``STATUS.BUSY`` is 1 or while BIST runs. Setting ``CTRL.ENABLE`` while BIST
 runs is refused in the same way. The broadcast windows ``CLASS_ALL`` and
 ``TILE_ALL`` write all eight SRAMs or tiles with one access, so that words
-common to every tile, such as those of the power virus, are written once. The register map
-and the outcome of every collision are given in the Snaefell-NFA Interface,
-sections 6 and 7.
+common to every tile, such as those of the power virus, are written once. The
+register map and the outcome of every collision are given in the Snaefell-NFA
+Interface, sections 6 and 7.
 
 Memory BIST
 ~~~~~~~~~~~
 
 Writing 1 to ``BIST[0]`` runs March C- on all eight SRAMs in parallel, with
 all-zero and all-one words. The elements are {up/down(w0); up(r0,w1);
-up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)}, about 10 x 256 cycles plus
-the read latency. ``STATUS.BIST_FAIL[t]`` is set if SRAM t returned a wrong
-word, and ``STATUS.BIST_DONE`` is set at the end and stays set until the next
-start or reset. BIST overwrites the class maps, and a good SRAM holds 0 in
-every word afterwards, so software reloads the class memories after it.
+up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)}, about 10 x 256 cycles for
+the 256 words of each SRAM, plus the read latency. ``STATUS.BIST_FAIL[t]`` is
+set if SRAM t returned a wrong word, and ``STATUS.BIST_DONE`` is set at the
+end and stays set until the next start or reset. BIST overwrites the class
+maps, and a good SRAM holds 0 in every word afterwards, so software reloads
+the class memories after it.
 
 --------------------
 Pipeline and latency
@@ -384,10 +414,12 @@ Edge  Stage                                             Place
 ====  ================================================  ================
 
 The first event of a byte reaches the output 9 cycles after issue, which
-leaves 3 cycles against the 12-cycle limit. A stage added for distance is
-counted here before it is added. The limit binds the first event of a byte
-when nothing is queued ahead of it. The output carries one event per cycle,
-so the k-th event of one byte follows the first by at least k-1 cycles.
+leaves 3 cycles against the 12-cycle limit. The testbench counts from the edge
+at which the beat is accepted, one cycle before the issue, so its figure
+``bench_match_latency_cycles`` reads 10 for the same path. A stage added for
+distance is counted here before it is added. The limit binds the first event
+of a byte when nothing is queued ahead of it. The output carries one event per
+cycle, so the k-th event of one byte follows the first by at least k-1 cycles.
 
 -----------------------
 Clocks, resets and test
@@ -404,9 +436,23 @@ stable by the handshake (section 7.7).
 
 The top's clock tree reaches the tiles' clock pins early by the tile's own
 insertion delay, so that the skew over all registers of both levels stays
-within 100 ps. Tiles 3 and 4 hang on one branch point, so the skew across the
-longest chain hop stays small. SRAM clock pins are taken off the macro tree
-and hung on the register tree.
+within 100 ps. Tiles 3 and 4 share one clock buffer placed between their
+clock pins, so the skew across the longest chain hop stays small. Each SRAM
+clock pin has a buffer of its own beside it, which the tree balances as a
+register of the register tree, instead of hanging on the tiles' macro tree.
+
+The clock figures of both levels are listed below.
+
+==========================================  ====================  ======================================
+Figure                                      Value                 Source
+==========================================  ====================  ======================================
+Tile insertion delay, SS                    175.6 ps              sign-off of the routed tile
+Tile insertion delay, TT                    128.1 ps              sign-off of the routed tile
+Tile insertion delay, FF                    102.2 ps              sign-off of the routed tile
+Skew inside the tile                        20.3 ps               sign-off of the routed tile
+Skew over all registers of both levels, SS  66.4 ps (limit 100)   flat timing of both levels
+Skew over all registers of both levels, FF  39.3 ps (limit 100)   flat timing of both levels
+==========================================  ====================  ======================================
 
 Resets
 ~~~~~~
@@ -422,9 +468,9 @@ All control state is reset (active vectors, counters, queues, valid flags,
 ``CTRL``, BIST state and the handshake). The tile configuration and the class
 memories have no reset. The effect of each reset is given below.
 
-=============  ==================================================================
+=============  ====================================================================
 Reset          Effect
-=============  ==================================================================
+=============  ====================================================================
 ``rst_n``      Resets the core domain. The stream input takes no beat and the
                match output shows no event while it lasts, and every byte, snapshot
                and event in flight is discarded. ``CTRL.ENABLE`` returns to 0, a
@@ -439,36 +485,34 @@ Reset          Effect
                acknowledge has fallen.
 both           All control state of both domains is reset. Configuration and
                class memory keep their contents.
-=============  ==================================================================
+=============  ====================================================================
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``presetn`` must each be held low for at least 50 ns with both
-clocks running. The length covers the longest sequence that a reset must
-clear, which is an access in flight across the handshake. Its steps are
-listed below.
+clocks running. The RTL needs less, as listed below, and the rest of the
+50 ns is margin.
 
-============================================================  ========
-Step                                                          Time
-============================================================  ========
-Reset taken by the two ``clk`` synchronizer stages            2 ns
-Reset seen through the two ``pclk`` synchronizer stages       20 ns
-Request level crossing into ``clk`` (two stages)              2 ns
-Acknowledge level crossing into ``pclk`` (two stages)         20 ns
-Total                                                         44 ns
-Minimum length                                                50 ns
-============================================================  ========
+=============  ===============================================================  ============
+Reset          What must happen inside the pulse                                Time
+=============  ===============================================================  ============
+``rst_n``      three ``clk`` cycles for the ``reset_sync`` and the tile reset   about 23 ns
+               copies, and two ``pclk`` periods, so that the APB side is
+               certain to see the core reset
+``presetn``    three ``pclk`` periods for the ``reset_sync``, one of them for   30 ns
+               the asynchronous phase
+=============  ===============================================================  ============
 
-The same sum holds for either reset, because each must be taken by its own
-synchronizer and seen by the other domain, and the handshake must then return
-to idle. The remaining 6 ns are margin. Sampling at an asynchronous phase can
-add up to one period to a crossing, so the last steps may fall after the
-reset has ended. The handshake stays correct in that case, because after a
-reset the core side ignores a request until it has seen the request low, and
-the ``pclk`` side issues no request until the acknowledge is low. Only the
-first two steps must fall inside the pulse, and they take at most 33 ns at
-the worst phase. The testbench applies exactly 50 ns.
+The handshake need not return to idle inside the pulse. The request
+synchronizer on the ``clk`` side and the acknowledge and core-reset-status
+synchronizers on the ``pclk`` side are not reset, on purpose, so that each
+side sees the other's true level right after its own reset. After a core reset
+the core side ignores a request until it has seen the request low, and after
+an APB reset the ``pclk`` side issues no request until it sees the acknowledge
+low. An access whose acknowledge reaches the ``pclk`` side before the core
+reset does completes normally. Otherwise it completes with ``apb_pslverr``,
+and which of the two happens is free. The testbench applies exactly 50 ns.
 
 Scan
 ~~~~
@@ -482,58 +526,65 @@ chain i%4 of tile 2*(i/4)+1, whose ``scan_out`` is ``scan_out[i]``. Top chains
 16 to 18 hold the top's ``clk`` flops and chain 19 its ``pclk`` flops. These
 four, and every tile ``scan_out``, are tied to 0 in the RTL until stitching.
 
-The chain lengths are estimates from the flop counts of this specification and
-are replaced by the counts after stitching. The tile's count is built up
-below.
+The target is 2,200 flops per chain (22 us of shift at 100 MHz). Because the
+pairing is fixed in the top RTL, a top chain holds half the tile's flops, and
+the target sets ``STATES``. The tile's flops are built up below. Each state
+costs 15 flops (its active bit, its 9-bit word, a bit of the working register
+and a bit of each of the four FIFO entries).
 
-================================================  =======
-Tile registers                                    Flops
-================================================  =======
-Active vector                                     256
-State words (256 x 9 bits)                        2,304
-Follow links (8 x 19 bits)                        152
-Repetition units, bounds and counters             172
-Byte offset and packet tag                        32
-Working register with valid                       289
-Snapshot FIFO (4 x 288 bits) with pointers        1,159
-Event register                                    42
-Read data register and ``hold``                   33
-Total                                             4,439
-================================================  =======
+=====================================================  =======
+Tile registers                                         Flops
+=====================================================  =======
+Active vector                                          252
+State words (252 x 9 bits)                             2,268
+Follow links (8 x 19 bits)                             152
+Repetition units, bounds and counters                  172
+Byte offset, packet tag and update flag                33
+Working register with valid                            285
+Snapshot FIFO (4 x 284 bits) with pointers and count   1,143
+Event register with valid                              42
+Read data register and ``hold``                        33
+Total                                                  4,380
+=====================================================  =======
 
-The top's own flops are estimated from its units in the same way, about 3,000
-on ``clk`` (converter, address copies, class registers, skid buffers, event
-registers, match queue and configuration registers) and about 100 on ``pclk``.
-The chains then have the estimated lengths below.
+The first synthesis gives the same 4,380 flops. At 256 states the tile had
+4,440 flops, so a top chain of two tile chains would hold 2,220 flops, over the
+target. Of the sizes synthesized, 252 states give 4,380 flops (top chains of
+2,190) and 25,316 logic cells, the count nearest the 26,000 estimate within
+the chain target. 248 states gave 24,888 cells and 4,320 flops, and 256 states
+25,652 cells.
+
+The top has 3,289 flops at the first synthesis, 3,194 on ``clk`` and 95 on
+``pclk``, and the 256 read data flops beside the tiles were added later
+(section 7.6). The chains as stitched have the lengths below.
 
 =============  ===========================================  ===============
 Chain          Contents                                     Flops
 =============  ===========================================  ===============
-tile, 0 to 3   a quarter of the tile's flops                about 1,110
-top 0 to 15    one chain from each tile of a pair           about 2,220
-top 16 to 18   the top's ``clk`` flops, about 3,000         about 1,000
-top 19         the top's ``pclk`` flops                     about 100
+tile, 0 to 3   a quarter of the tile's flops                1,095 each
+top 0 to 15    one chain from each tile of a pair           2,190 each
+top 16         the top's ``clk`` flops                      1,149
+top 17         the top's ``clk`` flops                      1,151
+top 18         the top's ``clk`` flops                      1,150
+top 19         the top's ``pclk`` flops                     95
 =============  ===========================================  ===============
 
-The target is 2,200 flops per chain (22 us of shift at 100 MHz). The estimate
-for a paired chain exceeds it by about 1%, and the pairing is fixed in the top
-RTL, so the count after the first synthesis decides whether the target holds.
-
-The kit's scan flop has only a QN output, so a chain may invert between
-``scan_in`` and ``scan_out``. The polarity of each chain is the parity of the
+The kit's scan flop has only a QN output, so every flop inverts the shifted
+data. Repair put an even number of inverters into some chains, which leaves
+their polarity unchanged. The polarity of each chain is the parity of the
 inversions on its scan path, which the stitching records, and the scan shift
-simulation compares each chain's output against it.
+simulation (``check-scan``) compares each chain's output against it.
 
 Clock gating
 ~~~~~~~~~~~~
 
 Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with the test
 enable on ``scan_en``, so every flop shifts in scan mode. In the tile, the
-configuration registers are gated in groups (32 state words, or one link or
-unit) enabled by the write decode, and the active vector is gated on the
-update enable ``byte_valid & !halt``. The configuration registers then switch
-only when they are written, which keeps the clock power of the 2,304 state-word
-flops out of the running engine.
+configuration registers have a clock gate for each word (a state word, a link,
+a unit or its bounds), enabled by its write decode, and the active vector is
+gated on the update enable ``byte_valid & !halt`` or reset. The configuration
+registers then switch only when they are written, which keeps the clock power
+of the 2,268 state-word flops out of the running engine.
 
 ---------
 Floorplan
@@ -542,27 +593,26 @@ Floorplan
 Tile outline
 ~~~~~~~~~~~~
 
-The tile is 2:1 (wide) at 52% utilization. The utilization is set low
-because the class selects and follow-link sources are wire-bound across the
-whole tile. The outline is derived below from an estimated cell area, which
-the first synthesis replaces. The flops are counted as ``SDFHx1`` scan flops
-(1.35 x 0.27 um), and the other cells at an assumed mean of 0.135 um2, which
-lies between ``AOI22xp5`` (0.087 um2) and ``AO22x1`` (0.131 um2) with room
-for buffers and clock gates.
+The tile is 2:1 (wide) and is floorplanned at 52% utilization. The
+utilization is set low because the class selects and follow-link sources are
+wire-bound across the whole tile. The plan estimated 4,530 um2 of cells and
+an outline of 132 x 66 um. The outline was sized from the first synthesis
+instead, whose 3,598 um2 of cells, with the swap to scan flops, fill 52.3% of
+the core. The tile as built is listed below.
 
-==============================================  =============
-Item                                            Value
-==============================================  =============
-Scan flops, 4,440 x 0.3645 um2                  1,620 um2
-Other cells, 21,560 x 0.135 um2                 2,910 um2
-Cell area                                       4,530 um2
-Core area at 52% utilization                    8,710 um2
-Width, sqrt(2 x 8,710)                          132 um
-Height                                          66 um (244 rows)
-==============================================  =============
+=============================================  ================================  =================================
+Item                                           Value                             Source
+=============================================  ================================  =================================
+Die                                            126.144 x 62.640 um, 7,901.7 um2  routed tile
+Core, 1.08 um inside the die                   123.984 x 60.480 um, 7,498.6 um2  routed tile
+Utilization at the floorplan                   52.3%                             synthesis area with the scan swap
+Placed cells                                   28,506, 4,306.5 um2               sign-off of the routed tile
+Utilization after clock tree, repair and taps  57.4%                             sign-off of the routed tile
+Cells on SLVT                                  0%                                sign-off of the routed tile
+Cells on LVT                                   3.7%                              sign-off of the routed tile
+=============================================  ================================  =================================
 
-The first estimate of the tile outline is therefore 132 x 66 um. Taps add
-about 0.5% to the cell area and are left out.
+The clock tree, repair and taps account for the growth from 52.3% to 57.4%.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -578,67 +628,77 @@ and every tile is wide in both legs. In the south leg the tiles stand in a row
 with their long south edges on the south spine. In the west leg they are
 stacked with their short west edges on the west spine, and each tile's buses
 run from the spine along a channel below the tile to its pins on the south
-edge. The dimensions of the L are derived below from the tile outline.
+edge. The tile pitches are whole numbers of pin tracks, 136.128 um along the
+south leg and 72.624 um up the west leg, which leaves channels of 9.984 um
+between tiles. The dimensions of the L as built are listed below.
 
-===============================================================  =========
+===============================================================  ====================
 Dimension                                                        Value
-===============================================================  =========
-West spine (SRAM 8.36 um, halo and register rows)                18 um
-Tile width                                                       132 um
+===============================================================  ====================
+West spine (SRAMs 0 to 3, their halo and the vertical buses)     20 um
+Tile width                                                       126.144 um
 Channel between the west tiles and the notch                     10 um
-West leg width                                                   160 um
-South spine (class, configuration and event buses)               12 um
-Tile height                                                      66 um
-South leg height                                                 78 um
-West leg above the corner block, 4 x (66 + 9 um channel)         300 um
-South leg tiles and channels, 4 x 132 + 3 x 10 um                558 um
-South leg beyond the notch's west edge                           570 um
-Bounding box                                                     730 x 378 um
-Notch                                                            570 x 300 um
-===============================================================  =========
+West leg width, to the inside corner                             156.168 um
+South spine (class, configuration and event buses)               24 um
+Tile height                                                      62.640 um
+South leg height, to the inside corner                           86.670 um
+West leg above the inside corner, four pitches of 72.624 um      290.520 um
+South leg east of the inside corner, with a 10 um east margin    544.536 um
+Bounding box                                                     700.704 x 377.190 um
+Notch                                                            544.536 x 290.520 um
+Area of the L                                                    106,100 um2
+===============================================================  ====================
 
-Every channel between tiles is 10 um or less. The 10 um channel along the
-notch runs from the top of the west leg down to the south spine, and it
-separates tile 4 from the corner block. The south leg covers the whole width
-of the notch and leaves 12 um at its east end. The notch is blocked for
-placement and routing on every layer, and the hand-off abstract shows it as an
-obstruction. The bounding box and the notch are estimates that follow the tile
-outline after the first synthesis.
+The inside corner and the outline are rounded up to the placement site or
+row. The channel along the notch runs from the top of
+the west leg down to the south spine and separates tile 4 from the corner
+block. After each tile moved onto its pin tracks, it is 10.008 um wide
+beside tiles 1 and 3 and 10.032 um beside tiles 0 and 2. The notch is blocked
+for placement and routing on every layer, supply straps included, and the
+hand-off abstract shows it as an obstruction.
 
 Tile placement and chain hops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Tiles are placed as N or FN only. The west-leg tiles alternate between FN and
-N so that each chain hop stays on one side of the leg. The placements are
-listed below, with the lower-left corner of each tile in the estimated
-outline.
+N so that each chain hop stays on one side of the leg. The placements of the
+final layout are listed below, with the lower-left corner of each tile.
 
-====  ===========  ===========  ============  ===============================
-Tile  Leg          Orientation  Origin (um)   Chain out to
-====  ===========  ===========  ============  ===============================
-0     west, top    FN           (18, 312)     tile 1, west side, 75 um
-1     west         N            (18, 237)     tile 2, east side, 75 um
-2     west         FN           (18, 162)     tile 3, west side, 75 um
-3     west, foot   N            (18, 87)      tile 4, inside corner, 85 um
-4     south, west  N            (160, 12)     tile 5, 10 um
-5     south        N            (302, 12)     tile 6, 10 um
-6     south        N            (444, 12)     tile 7, 10 um
-7     south, east  N            (586, 12)     none
-====  ===========  ===========  ============  ===============================
+====  ===========  ===========  ==================  ===============================
+Tile  Leg          Orientation  Origin (um)         Chain out to
+====  ===========  ===========  ==================  ===============================
+0     west, top    FN           (19.992, 314.544)   tile 1, west side, 72.6 um
+1     west         N            (20.016, 241.920)   tile 2, east side, 72.6 um
+2     west         FN           (19.992, 169.296)   tile 3, west side, 72.6 um
+3     west, foot   N            (20.016, 96.672)    tile 4, inside corner, 82.7 um
+4     south, west  N            (156.144, 24.000)   tile 5, 10.0 um
+5     south        N            (292.272, 24.000)   tile 6, 10.0 um
+6     south        N            (428.400, 24.000)   tile 7, 10.0 um
+7     south, east  N            (564.528, 24.000)   none
+====  ===========  ===========  ==================  ===============================
 
 The hop from tile 3 to tile 4 turns round the inside corner of the L. It runs
-10 um east through the notch channel and 75 um down from tile 3's mid-height
-to tile 4's, 85 um from pin to pin and about 90 um as routed. It is the
-longest chain hop, and the chain-hop budget is set for it (section 7.5).
+10 um east through the notch channel and 72.7 um down from tile 3's
+mid-height to tile 4's, 82.7 um from pin to pin. It is the longest chain hop,
+and the chain-hop budget is set for it (section 7.5).
 
 Macros, spines and pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 SRAMs 0 to 3 stand upright in the west spine beside their tiles, as FN with
-their pins facing east. SRAMs 4 to 7 stand upright in the corner block. Each
-tile's class register, halt copy, reset copy and configuration registers are
-placed within 50 um of the tile's pins, so every tile sees the same input
-timing. In the west leg they sit in the channel below the tile.
+their pins facing east, at x = 2.0 um and 4.992 um below their tile's origin,
+so that the read data pins face the tile's channel. SRAMs 4 to 7 stand
+upright in a row in the corner block, also FN, at x = 74.168, 92.168, 110.168
+and 128.168 um and y = 27.984 um. Their pitch of 18 um leaves a column of
+9.64 um beside each pin edge for the address multiplexer and the hold
+buffers.
+
+Each tile's class register, reset copy, configuration registers, read data
+register and spine event buffer are held to a region below the tile's pins,
+36 um either side of the pin centre and 10 um deep, so every tile sees the
+same input timing. In the west leg this region lies in the channel below the
+tile. The OR of the ``hold`` bits sits at the inside corner, and the halt
+copies are placed freely between it and their tiles.
 
 The tile has its class, configuration, event, control, clock and scan pins
 centred on its south edge, ``chain_in`` at mid-height of its west edge and
@@ -729,15 +789,15 @@ destination decode and the next-state logic back to an active flop is the
 critical path of the tile. Its estimate at SS is built up below. Gate delays
 are read from the kit's RVT tables at about 20 ps input slew and 3 fF load and
 rounded up, and buffered wire is taken at 60 ps per 100 um. All are
-estimates until placed timing replaces them.
+estimates, and section 7.8 gives the routed timing.
 
 ====================================================================  ==========
 Step                                                                  Delay (ps)
 ====================================================================  ==========
 Clock to QN of the active flop, with its fanout buffer                115
-Source multiplexer, 256 to 1 AND-OR tree, 5 levels of 35 ps           175
+Source multiplexer, 252 to 1 AND-OR tree, 5 levels of 35 ps           175
 Wire across the tile to the source tree and back, 2 x 100 um          120
-Fanout buffers to the 256 destination decodes, 2 levels               50
+Fanout buffers to the 252 destination decodes, 2 levels               50
 Destination AND with enable and static decode                         35
 OR of the carry terms, 2 levels                                       70
 Class AND with the start term, one complex gate                       40
@@ -754,7 +814,7 @@ Margin                                                                235
 The repetition path reaches the same destination logic from the counter flops
 through the 9-bit increment and the two bound compares (about 210 ps), which
 is shorter than the source multiplexer and its wire, so the follow-link path
-sets the loop.
+sets the loop. The routed tile's timing is given in section 7.8.
 
 Chain hop
 ~~~~~~~~~
@@ -782,7 +842,8 @@ The tile's 600 ps port budgets agree with this path. The sending tile uses
 140 ps of the 370 ps left inside it, and the receiving tile 125 ps of its
 370 ps. The part outside each tile (195 ps on the input side and 180 ps on the
 output side) lies well inside 600 ps. Because tiles 3 and 4 share a clock
-branch, the skew in practice is far below the 100 ps counted here.
+buffer, the skew in practice is far below the 100 ps counted here. The hop as
+routed is 82.7 um, and flat timing of both levels gives it 290 ps of slack.
 
 Long top paths
 ~~~~~~~~~~~~~~
@@ -803,10 +864,17 @@ Setup                                           60                60
 Total                                           800               625
 ==============================================  ================  ================
 
-The ``hold`` path is the tightest path of the top. The 660 ps outside the tile
-fits the 700 ps budget of ``hold`` with 40 ps to spare, and the halt copies
-must therefore be placed near their tiles with the OR of the ``hold`` bits at
-the corner.
+The ``hold`` path is the tightest path of the two. The 660 ps outside the
+tile fits the 700 ps budget of ``hold`` with 40 ps to spare, and the OR of the
+``hold`` bits is therefore placed at the inside corner, where the longest hop
+is shortest.
+
+At the first top placement a third path missed by 195 ps, from the far
+tiles' ``cfg_rdata`` to the read multiplexer of the register block at the
+corner. The read data is therefore registered beside each tile (256 flops),
+and the register block waits four ``clk`` cycles for a class or tile read,
+which covers the added register. The stream does not use this path, so the
+latency of section 4 is unchanged.
 
 Clock crossings and reset inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -821,6 +889,24 @@ the request is seen on the other side, so one period bounds its skew against
 the synchronized control. ``rst_n`` and ``presetn`` are asynchronous inputs
 that drive only their ``reset_sync``, and their paths are bounded in the same
 way.
+
+Timing as built
+~~~~~~~~~~~~~~~
+
+The timing of the routed levels is listed below. Flat timing of both levels
+is the project's own check (``check-flat-timing``), which reads the engine and
+its eight tiles with the parasitics of both levels.
+
+=====================================  ================  ======================================
+Figure                                 Value             Source
+=====================================  ================  ======================================
+Tile setup slack, SS                   +29.4 ps          sign-off of the routed tile
+Tile hold slack, FF                    +9.7 ps           sign-off of the routed tile
+Setup slack of both levels, SS         +27.4 ps          flat timing of both levels
+Hold slack of both levels, FF          +9.7 ps           flat timing of both levels
+Chain hop from tile 3 to tile 4        +290 ps           flat timing of both levels
+Tile read data path, far tiles         -195 ps, fixed    first top placement (section 7.6)
+=====================================  ================  ======================================
 
 -----------------
 Power and IR drop
@@ -847,7 +933,8 @@ full rate. The run prints ``FIGURE bytes_per_cycle``,
 ``FIGURE virus_end_ns``, which bound the steady window over which power is
 taken. The tile's power is that of one placement under this run. Tile 0 is
 taken, because it carries the engine's matches as well as the toggling state,
-and at the top every placement is counted at that power.
+and at the top every placement is counted at that power. At sign-off of the
+routed tile this power is 7.68 mW at TT, the sign-off's power corner.
 
 IR budget
 ~~~~~~~~~
@@ -869,9 +956,25 @@ Total at 1.25 times the virus power                   3.0%     21.0 mV
 
 The top takes the larger share because it carries the whole engine's current
 across the legs, and the inside corner lies farthest from the bumps. The
-tile's grid is short, with its M7 pins over its whole area. The inside corner
-has bumps on one side only and the hottest flops, so its M7 to M9 straps are
-the densest of the grid.
+tile's grid is short, with its M7 pins over its whole area. Its M5 straps
+stand at 2.7 um pitch. They were halved from 5.4 um after the drop estimated
+before routing came to 0.85%, above the tile's share. The inside corner of
+the top has bumps on one side only and the hottest flops, so the M8 and M9
+straps there are at half their pitch for 80 um on either side of it.
+
+The results are listed below. The drop per placement is the project's own
+check (``check-ir-maps``).
+
+=========================================  ===========================  ===================================
+Figure                                     Value                        Source
+=========================================  ===========================  ===================================
+Tile power under the virus, TT             7.68 mW                      sign-off of the routed tile
+Tile drop, share 0.8%                      0.23% (1.62 mV)              sign-off of the routed tile
+Worst drop per placement, top share added  1.29% (9.04 mV), limit 2.4%  own check of the drop per placement
+SRAM power as counted                      2.82 to 2.86 mW each         own check of the drop per placement
+=========================================  ===========================  ===================================
+
+The worst placement is tile 1 on VSS.
 
 SRAM power
 ~~~~~~~~~~
@@ -879,11 +982,12 @@ SRAM power
 The requirements count each SRAM at 2.0 mW. The sign-off analysis takes an
 SRAM's power from its Liberty view and adds any configured macro power on top
 of it. The Liberty view gives 1.345 pJ for each clock edge, which at 1.0 GHz
-is 2.69 mW, plus 0.13 mW of leakage and the pin energy, about 2.9 mW in all.
-Adding 2.0 mW would count about 4.9 mW, so no extra macro power is configured,
-and the Liberty figure stands as a conservative count above the 2.0 mW
-specified. The IR map script reports the power used for each SRAM and fails if
-any is below 2.0 mW.
+is 2.69 mW, plus 0.13 mW of leakage and the pin energy. Under the virus the
+SRAMs are counted at 2.82 to 2.86 mW each. Adding 2.0 mW would count about
+4.9 mW, so no extra macro power is configured, and the Liberty figure stands
+as a conservative count above the 2.0 mW specified. The check of the drop per
+placement reports the power used for each SRAM and fails if any is below
+2.0 mW.
 
 Bump map
 ~~~~~~~~
@@ -891,50 +995,57 @@ Bump map
 Supply comes from bumps at 40 um pitch over the L only, in a checkerboard of
 VDD and VSS. Bump (i, j) is centred at (20 + 40 i, 20 + 40 j) um from the
 lower-left corner of the bounding box and carries VDD where i + j is even, so
-the first bump, at (20, 20) um, is VDD. A bump is placed where its centre lies
-inside the L. The resulting map of the estimated outline is given below.
+the first bump, at (20, 20) um, is VDD. A bump is placed where its whole 16 um
+pad lies over the L. The map of the final outline is given below.
 
 ===================  =========================  ===================
 Rows                 Columns                    Bumps
 ===================  =========================  ===================
-j = 0 and 1          i = 0 to 17 (south leg)    36
-j = 2 to 8           i = 0 to 3 (west leg)      28
-Total                                           64 (32 VDD, 32 VSS)
+j = 0 and 1          i = 0 to 16 (south leg)    34 (17 VDD, 17 VSS)
+j = 2 to 8           i = 0 to 3 (west leg)      28 (14 VDD, 14 VSS)
+Total                                           62 (31 VDD, 31 VSS)
 ===================  =========================  ===================
 
-The IR analysis feeds each net at its bump centres on M9. The map moves with
-the outline and is rebuilt from the same rule.
+The M8 and M9 straps run in pairs at half the bump pitch, with a VDD strap
+4 um before and a VSS strap 4 um after each bump row and column, so every pad
+covers one strap of its own net. The IR analysis feeds each bump at three
+points on its strap on M9, at its centre and 6 um to either side, 93 points
+per net. The map is written from the floorplan by the same rule
+(``flow/engine/bumps.toml``), so it moves with the outline.
 
 IR maps
 ~~~~~~~
 
 The tile is analysed on its own from its M7 pins. The IR map of each of the
 eight placements adds the top's drop at that tile's pins to the tile's own
-map, and the worst point of each is compared with the 2.4% total.
+map, and the worst point of each is compared with the 2.4% total. The results
+are given in section 8.2.
 
 -------
 Targets
 -------
 
-The targets of the engine and the check that holds each are listed below.
-Where a figure is still an estimate, the section that derives it is named.
+The targets of the engine, the results as built and the check that holds
+each are listed below. The checks named with ``check-`` are the project's own
+checks of the final layouts, run on both levels as sign-off exported them.
 
-===========================================  ================================  ==========================================
-Target                                       Value                             Checked by
-===========================================  ================================  ==========================================
-Clock period                                 1.0 ns at SS                      sign-off timing, both levels
-Setup and hold uncertainty                   30 ps and 8 ps, at SS and FF      sign-off timing, both levels
-Port budgets                                 sections 7.2 and 7.3              sign-off timing
-Flat timing across the levels                chain hop, ``hold``, class path   flat timing script
-Skew through the hierarchy                   100 ps or less                    flat timing script
-Tile utilization                             52%                               utilization script
-Channels between tiles                       10 um or less                     floorplan check script
-Cells on SLVT                                28% or less                       utilization script
-Routing layers                               tile M1-M6, top M1-M7             sign-off routing limits
-Power layers                                 M8 and M9 only at the top         floorplan check script
-Static IR drop at the virus power            tile 0.8%, top 1.6%               sign-off IR drop
-IR drop per placement                        2.4% in total                     IR map script
-Match latency, first event of a byte         12 cycles or less (9 planned)     ``FIGURE match_latency_cycles``
-Throughput under the virus                   0.995 bytes per cycle or more     ``FIGURE bytes_per_cycle``
-Scan chain length                            2,200 flops (section 5.4)         scan shift simulation
-===========================================  ================================  ==========================================
+====================================  ===============================  ====================================  ========================================
+Target                                Value                            Result                                Checked by
+====================================  ===============================  ====================================  ========================================
+Clock period                          1.0 ns at SS                     tile +29.4 ps, both levels +27.4 ps   sign-off timing, ``check-flat-timing``
+Setup and hold uncertainty            30 ps and 8 ps                   counted in every slack here           sign-off timing, both levels
+Port budgets                          sections 7.2 and 7.3             counted in every slack here           sign-off timing
+Flat timing across the levels         chain hop, ``hold``, class path  setup +27.4 ps, hold +9.7 ps          ``check-flat-timing``
+Skew through the hierarchy            100 ps or less                   66.4 ps at SS, 39.3 ps at FF          ``check-flat-timing``, ``check-targets``
+Tile utilization                      52%                              52.3%, 57.4% when routed              ``check-targets``
+Channels between tiles                10 um or less                    9.984 um                              ``check-targets``
+Cells on SLVT                         28% or less                      0% in both levels                     ``check-targets``
+Routing layers                        tile M1-M6, top M1-M7            no signal wire above them             sign-off routing limits
+Power layers                          M8 and M9 only at the top        no signal wire on them                ``check-targets``
+Static IR drop at the virus power     tile 0.8%, top 1.6%              tile 0.23%                            sign-off IR drop
+IR drop per placement                 2.4% in total                    1.29%                                 ``check-ir-maps``
+Match latency, first event of a byte  12 cycles or less                9 cycles, 10 as the testbench counts  ``bench_match_latency_cycles``
+Throughput under the virus            0.995 bytes per cycle or more    1.0                                   ``bench_bytes_per_cycle``
+Scan chain length                     2,200 flops                      2,190 at most                         ``check-scan``
+Control outputs after reset           known, with no X                 none unknown                          ``check-xcheck``
+====================================  ===============================  ====================================  ========================================
