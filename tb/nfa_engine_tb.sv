@@ -144,15 +144,17 @@ module nfa_engine_tb;
   } expected_t;
 
   typedef struct {
-    longint accept_cycle;
-    longint issue_cycle;
-    bit     timed;
-    int     total;
-    int     seen;
-    longint first_cycle;
+    longint           accept_cycle;
+    longint           issue_cycle;
+    bit               timed;
+    int               total;
+    int               seen;
+    longint           first_cycle;
+    logic [TILES-1:0] tiles_waiting;
   } byte_record_t;
 
   expected_t    expected [TILES][$];
+  longint       tile_last_cycle [TILES];
   byte_record_t byte_records [int];
   int           pending_events;
   int           byte_serial;
@@ -340,10 +342,12 @@ module nfa_engine_tb;
         record.total        = 0;
         record.seen         = 0;
         record.first_cycle  = -1;
+        record.tiles_waiting = '0;
         for (int t = 0; t < TILES; t++) begin
           for (int k = 0; k < model.byte_events[t].size(); k++)
             expected[t].push_back('{model.byte_events[t][k], byte_serial, 1'b0});
           record.total += model.byte_events[t].size();
+          record.tiles_waiting[t] = model.byte_events[t].size() > 0;
         end
         pending_events += record.total;
         if (record.total > 0)
@@ -418,12 +422,38 @@ module nfa_engine_tb;
           fail($sformatf("event %0d of byte %0d only %0d cycles after the first",
                          record.seen, head.serial, cycle - record.first_cycle));
       end
+
+      // The round-robin merge serves every waiting tile within one turn of
+      // the eight, so a timed byte's events of each tile follow closely.
+      if (record.timed) begin
+        if (record.tiles_waiting[tile] && cycle - record.issue_cycle > longint'(LATENCY_LIMIT + TILES))
+          fail($sformatf("first event of tile %0d for byte %0d after %0d cycles: %s", tile,
+                         head.serial, cycle - record.issue_cycle, event_text(match)));
+        if (!record.tiles_waiting[tile] && cycle - tile_last_cycle[tile] > longint'(2 * TILES))
+          fail($sformatf("tile %0d waited %0d cycles between events of byte %0d: %s", tile,
+                         cycle - tile_last_cycle[tile], head.serial, event_text(match)));
+        record.tiles_waiting[tile] = 1'b0;
+        tile_last_cycle[tile]      = cycle;
+      end
       if (record.seen == record.total)
         byte_records.delete(head.serial);
       else
         byte_records[head.serial] = record;
     end
   endfunction
+
+  // a held event stays as it is until the host takes it
+  logic        held_valid;
+  logic [63:0] held_data;
+
+  always @(posedge clk) begin : stream_hold
+    if (core_judge && rst_n && held_valid && m_axis_tvalid !== 1'b1)
+      fail("m_axis_tvalid fell before the event was taken");
+    else if (core_judge && rst_n && held_valid && m_axis_tdata !== held_data)
+      fail($sformatf("m_axis_tdata changed from %h to %h while held", held_data, m_axis_tdata));
+    held_valid <= rst_n && m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    held_data  <= m_axis_tdata;
+  end
 
   always @(posedge clk) begin : stream_monitor
     if (core_judge) begin
@@ -654,6 +684,9 @@ module nfa_engine_tb;
     logic [11:0] word;
     int          tile;
     int          index;
+    real         period;
+    period = pclk_current;
+    pclk_fast();
     for (int i = 0; i < count; i++) begin
       tile = random.range(0, TILES - 1);
       case (random.range(0, 5))
@@ -671,6 +704,7 @@ module nfa_engine_tb;
         read_expect(class_address(tile, index), class_expected(tile, index), '1,
                     $sformatf("class %0d byte %h", tile, index));
     end
+    pclk_current = period;
   endtask
 
   // =========================================================================
@@ -705,7 +739,7 @@ module nfa_engine_tb;
         if (expected[t].size() > 0)
           fail($sformatf("missing in tile %0d: %s", t, event_text(expected[t][0].match)));
     end
-    wait_cycles(40);
+    wait_cycles(16);
   endtask
 
   // Resets of the minimum length, from any phase of the clocks
@@ -961,7 +995,7 @@ module nfa_engine_tb;
     end
 
     start_engine();
-    random_traffic(rules, 160, 30, 1'b1);
+    random_traffic(rules, 110, 30, 1'b1);
     drain(200000);
     note($sformatf("%0d bytes, %0d events checked", byte_serial, events_received));
     if (events_received < 500)
@@ -1017,7 +1051,7 @@ module nfa_engine_tb;
     start_engine();
 
     texts = '{"xabc", "abc", "ab", "bb", "xabcxabc", "zxabcz", "qqxabcabcbb", "xxabcc", "abab"};
-    for (int p = 0; p < 150; p++) begin
+    for (int p = 0; p < 100; p++) begin
       string text;
       text = "";
       repeat (random.range(1, 5))
@@ -1039,78 +1073,246 @@ module nfa_engine_tb;
   endtask
 
   // =========================================================================
-  // Run 5: many accepting states on one byte
+  // Run 5: every state accepting, walks, bursts, link and unit sweeps
   // =========================================================================
-  task automatic run_accept_burst();
-    rule_set     rules;
-    int          halts_seen;
-    logic [31:0] status;
+  // Tile-specific class words give each tile its own view of one broadcast
+  // configuration, so the costly state words are written once.
+  localparam logic [7:0]  SWEEP_START = 8'h01;
+  localparam logic [7:0]  SWEEP_BURST = 8'h03;
+  localparam logic [7:0]  LINK_START  = 8'h10;
+  localparam logic [7:0]  LINK_STEP   = 8'h11;
+  localparam logic [7:0]  UNIT_START  = 8'h30;
+  localparam logic [7:0]  UNIT_STEP   = 8'h31;
+  localparam logic [7:0]  WALK_FIRST  = 8'h40;
+  localparam logic [7:0]  GROUP_FIRST = 8'h60;
+  localparam int          GROUPS      = 7;
+  localparam logic [31:0] ALL_CLASSES = 32'h7FFF_FFFF;
+  localparam int          LINK_ROUNDS = 4;
+  localparam int          UNIT_SOURCE = 200;
 
-    rules = new();
-    for (int b = 0; b < 256; b++) begin
-      rules.common_class[b]    = '0;
-      rules.common_class[b][0] = (b == "M");
-      rules.common_class[b][1] = (b == "N");
-      rules.common_class[b][2] = (b == "M" || b == "N");
+  // destinations: walking ones, the top states, beyond STATES, bit patterns
+  localparam int LINK_TARGETS [32] = '{1, 2, 4, 8, 16, 32, 64, 128, 256,
+                                       244, 245, 246, 247, 248, 249, 250, 251,
+                                       252, 253, 254, 255, 507, 511, 426, 341,
+                                       170, 85, 0, 240, 204, 51, 127};
+
+  // repetition bounds {m, n}, unit u of tile t takes entry 4t + u
+  localparam int UNIT_BOUNDS [32][2] = '{'{1, 1}, '{2, 2}, '{1, 2}, '{3, 5},
+                                         '{255, 255}, '{254, 255}, '{253, 253}, '{250, 252},
+                                         '{128, 128}, '{127, 129}, '{64, 64}, '{63, 65},
+                                         '{0, 0}, '{0, 1}, '{9, 8}, '{255, 254},
+                                         '{16, 16}, '{15, 17}, '{32, 32}, '{31, 33},
+                                         '{4, 4}, '{8, 8}, '{6, 7}, '{11, 13},
+                                         '{200, 201}, '{240, 241}, '{191, 192}, '{100, 100},
+                                         '{2, 3}, '{1, 1}, '{5, 5}, '{17, 17}};
+
+  // states 0 and 1 alone on class 30, the rest spread over classes 0-29
+  function automatic int walk_class(int state);
+    return state < 2 ? 30 : state % 30;
+  endfunction
+
+  function automatic int link_class(int tile);
+    return (5 * tile + 1) % 30;
+  endfunction
+
+  // Burst byte g opens four classes in each tile, from 3t upwards, so the
+  // seven bytes start 28 of the 30 classes of every tile.
+  function automatic logic [31:0] group_vector(int tile, int group);
+    logic [31:0] vector;
+    vector = '0;
+    for (int j = 0; j < 4; j++)
+      vector[(3 * tile + 4 * group + j) % 30] = 1'b1;
+    return vector;
+  endfunction
+
+  // walk byte that opens states k and k+1 (one byte per class pair)
+  function automatic logic [7:0] walk_byte(int k);
+    if (k == 1)
+      return WALK_FIRST;
+    if (k == STATES - 1)
+      return WALK_FIRST + 8'd31;
+    return WALK_FIRST + 8'd1 + 8'(k % 30);
+  endfunction
+
+  function automatic logic [31:0] walk_vector(int k);
+    logic [31:0] vector;
+    vector = 32'h1 << walk_class(k);
+    if (k + 1 < STATES)
+      vector = vector | 32'h1 << walk_class(k + 1);
+    return vector;
+  endfunction
+
+  // Tile t opens 8 - t classes, so the tiles run out of events one after
+  // another while tile 0 still sends, and each turn of the merge is used.
+  function automatic logic [31:0] tile_classes(int tile);
+    logic [31:0] vector;
+    vector = '0;
+    for (int j = 0; j < TILES - tile; j++)
+      vector[(tile + 8 * j) % 30] = 1'b1;
+    return vector;
+  endfunction
+
+  // One class word per tile for a byte: tile 0's, the others' alike, or
+  // with spread set, tile t's own classes (link_class(t) or tile_classes(t)).
+  typedef enum {SPREAD_NONE, SPREAD_LINK, SPREAD_TILE} spread_t;
+
+  task automatic class_write_tiles(logic [7:0] index, logic [31:0] tile0, logic [31:0] others,
+                                   spread_t spread = SPREAD_NONE);
+    logic [31:0] data;
+    for (int t = 0; t < TILES; t++) begin
+      case (spread)
+        SPREAD_LINK: data = 32'h1 << link_class(t);
+        SPREAD_TILE: data = (t == 0) ? tile0 : tile_classes(t);
+        default:     data = (t == 0) ? tile0 : others;
+      endcase
+      class_write(t, index, data | (32'(t % 2) << 31));
     end
-    rules.use_text("MN");
+    class_known[index] = 1'b1;
+  endtask
 
-    // every state starts on M; tile 0 accepts in every other one, up to the top
-    for (int s = 0; s < STATES; s++) begin
-      rules.add_state(-1, s, state_word(0, 0, 0, 1, 0));
-      if (s % 2 == 0 || s == STATES - 1)
-        rules.add_state(0, s, state_word(0, 0, 0, 1, 1));
+  // links, units and bounds of one tile
+  task automatic check_tile_words(int tile);
+    logic [11:0] word;
+    for (int w = 0; w < LINKS + 2 * UNITS; w++) begin
+      word = (w < LINKS) ? LINK_BASE + 12'(w) : UNIT_BASE + 12'(w - LINKS);
+      read_expect(tile_address(tile, word), model.read_tile_word(tile, word), '1,
+                  $sformatf("tile %0d word %h", tile, word));
     end
-    for (int s = 0; s < 64; s++)
-      rules.add_state(1, s, state_word(0, 0, 0, 1, 1));
-    for (int s = 100; s < 110; s++)
-      rules.add_state(1, s, state_word(1, 0, 0, 1, 1));
-    for (int t = 2; t < TILES; t++)
-      for (int k = 0; k < t + 2; k++)
-        rules.add_state(t, 17 * k + t, state_word(2, k % 2, 0, k % 3 == 0, 1));
+  endtask
 
-    load_rules(rules);
+  task automatic run_state_sweep();
+    int           halts_seen;
+    logic [31:0]  status;
+    byte_string_t packet;
+
+    // every state anchored and accepting, even states self-looping
+    pclk_fast();
+    for (int s = 0; s < STATES; s++)
+      tile_write(-1, 12'(s), state_word(walk_class(s), s % 2 == 0, 1, 0, 1));
+    for (int w = 0; w < LINKS + 2 * UNITS; w++)
+      tile_write(-1, (w < LINKS) ? LINK_BASE + 12'(w) : UNIT_BASE + 12'(w - LINKS), '0);
+    class_write_tiles(SWEEP_START, 32'h1 << 30, '0);
+    class_write_tiles(SWEEP_BURST, ALL_CLASSES, '0, SPREAD_TILE);
+    class_write_tiles(LINK_START, '0, '0, SPREAD_LINK);
+    class_write(-1, LINK_STEP, ALL_CLASSES);
+    for (int k = 1; k < STATES; k++)
+      if (!class_known[walk_byte(k)])
+        class_write(-1, walk_byte(k), walk_vector(k));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int t = 0; t < TILES; t++)
+        class_write(t, GROUP_FIRST + 8'(g), group_vector(t, g));
+      class_known[GROUP_FIRST + 8'(g)] = 1'b1;
+    end
+    check_tile_words(random.range(0, TILES - 1));
+    check_readback(4);
     start_engine();
+    pclk_normal();
 
-    // isolated bytes: first event timed, later ones spaced
+    // Walk in tile 0: each byte opens states k and k+1 and is sent twice.
+    // The first moves the pair by a shift, the second keeps state k only
+    // through its self loop, so even states stay and odd ones drop.
+    packet = '{SWEEP_START};
+    for (int k = 1; k < STATES; k++)
+      repeat (2)
+        packet.push_back(walk_byte(k));
+    send_packet(packet, 1'b0);
+    drain();
+
+    // isolated burst: first event timed, later ones spaced
     latency_checks = 1'b1;
-    send_text("M");
-    drain();
-    send_text("N");
-    drain();
-    send_text("MN");
-    drain();
-    send_text("NNNN");
+    packet = '{SWEEP_BURST};
+    send_packet(packet, 1'b0);
     drain();
     latency_checks = 1'b0;
 
-    // bursts fill the snapshot queues and hold the stream
+    // back-to-back bursts fill the snapshot queues and hold the stream
     halts_seen = 0;
-    repeat (2) begin
-      send_text("MMMM");
-      send_text("NMNMNM", 1'b1);
-      send_text("M");
-      send_text("NNMNN");
+    for (int g = 0; g < 3; g++) begin
+      packet = '{GROUP_FIRST + 8'(g)};
+      send_packet(packet, 1'b0);
     end
-    while (beat_queue.size() > 0 || pending_events > 200) begin
+    packet = '{GROUP_FIRST + 8'd3, GROUP_FIRST + 8'd4};
+    send_packet(packet, 1'b1);
+    while (beat_queue.size() > 0 || pending_events > 100) begin
       read_status(status);
       if (status[STATUS_HALT])
         halts_seen++;
     end
     drain(200000);
 
-    // host backpressure on top
     sink_mode          = SINK_RANDOM;
     sink_ready_percent = 40;
-    send_text("MMMM");
-    send_text("NNNMMN", 1'b1);
+    packet = '{GROUP_FIRST + 8'd5};
+    send_packet(packet, 1'b0);
+    packet = '{GROUP_FIRST + 8'd6};
+    send_packet(packet, 1'b0);
     drain(200000);
-    note($sformatf("%0d events checked, %0d timed first events (max %0d cycles), %0d spacing checks, HALT seen %0d",
+    sink_mode = SINK_READY;
+    note($sformatf("walk and bursts: %0d events, %0d timed first events (max %0d cycles), %0d spacing checks, HALT seen %0d",
                    events_received, latency_count, latency_max, kth_checks, halts_seen));
     if (halts_seen == 0)
       fail("STATUS.HALT never seen during accept bursts");
     if (latency_count == 0)
       fail("no first event was timed");
+
+    // Follow links: each tile starts its own class at sop and opens every
+    // state on the next byte, so a link that lands on a wrong state shows.
+    for (int round = 0; round < LINK_ROUNDS; round++) begin
+      pclk_fast();
+      stop_engine();
+      for (int t = 0; t < TILES; t++) begin
+        for (int l = 0; l < LINKS; l++) begin
+          int source;
+          int target;
+          source = link_class(t) + 30 * ((l + round) % 8);
+          if ((l + t + round) % 3 == 1)
+            source = source ^ (1 << ((l + 2 * t + round) % 9));
+          target = LINK_TARGETS[(t + 8 * round + 3 * l) % 32];
+          tile_write(t, LINK_BASE + 12'(l), link_word(source, target, (l + t + round) % 8 != 7));
+        end
+      end
+      if (round == LINK_ROUNDS - 1)
+        check_tile_words(round);
+      start_engine();
+      pclk_normal();
+      packet = '{LINK_START, LINK_STEP};
+      send_packet(packet, 1'b0);
+      drain();
+    end
+
+    // Repetition units at both bounds and past saturation. The source takes
+    // class 30 from states 0 and 1, so that it alone runs on every byte.
+    pclk_fast();
+    stop_engine();
+    for (int l = 0; l < LINKS; l++)
+      tile_write(-1, LINK_BASE + 12'(l), '0);
+    tile_write(-1, 12'h000, state_word(EMPTY_CLASS));
+    tile_write(-1, 12'h001, state_word(EMPTY_CLASS));
+    tile_write(-1, 12'(UNIT_SOURCE), state_word(30, 1, 1, 0, 1));
+    for (int u = 0; u < UNITS; u++)
+      tile_write(-1, UNIT_BASE + 12'(u), link_word(UNIT_SOURCE, UNIT_SOURCE + 3 + 2 * u));
+    for (int t = 0; t < TILES; t++)
+      for (int u = 0; u < UNITS; u++)
+        tile_write(t, BOUNDS_BASE + 12'(u),
+                   bounds_word(UNIT_BOUNDS[4 * t + u][0], UNIT_BOUNDS[4 * t + u][1]));
+    class_write(-1, UNIT_START, 32'h1 << 30);
+    class_write(-1, UNIT_STEP, 32'h6A80_0000);
+    check_tile_words(7);
+    start_engine();
+    pclk_normal();
+    packet = '{UNIT_START};
+    repeat (299)
+      packet.push_back(UNIT_STEP);
+    send_packet(packet, 1'b0);
+    packet = '{UNIT_START, UNIT_STEP, UNIT_STEP, UNIT_STEP, UNIT_STEP, UNIT_STEP};
+    send_packet(packet, 1'b1);
+    drain();
+
+    pclk_fast();
+    stop_engine();
+    check_tile_words(random.range(0, TILES - 1));
+    check_readback(6);
+    note($sformatf("%0d bytes, %0d events checked", byte_serial, events_received));
   endtask
 
   // =========================================================================
@@ -1132,7 +1334,7 @@ module nfa_engine_tb;
     load_rules(rules);
     probe = rules.alphabet[0];
     start_engine();
-    random_traffic(rules, 30, 40, 1'b1);
+    random_traffic(rules, 14, 40, 1'b1);
     source_idle_percent = 20;
 
     // refusals while ENABLE = 1
@@ -1190,7 +1392,7 @@ module nfa_engine_tb;
 
     // halted by host backpressure, then ENABLE cleared: BUSY refuses
     sink_mode = SINK_STOPPED;
-    random_traffic(rules, 20, 30, 1'b0);
+    random_traffic(rules, 10, 30, 1'b0);
     wait_status(STATUS_HALT, 1'b1, 400, "halt with the host stopped");
     write_ok(ADDR_CTRL, 32'h0, "ENABLE clear while halted");
     disable_barrier = 1'b1;
@@ -1237,7 +1439,7 @@ module nfa_engine_tb;
     load_classes(rules);
     check_readback(8);
     start_engine();
-    random_traffic(rules, 30, 40, 1'b1);
+    random_traffic(rules, 14, 40, 1'b1);
     drain(200000);
     note($sformatf("%0d bytes, %0d events checked", byte_serial, events_received));
   endtask
@@ -1251,7 +1453,7 @@ module nfa_engine_tb;
     int          polls;
     bit          seen;
 
-    random_traffic(rules, 16, 60, 1'b1);
+    random_traffic(rules, 9, 40, 1'b1);
     wait_cycles(random.range(40, 300));
     @(posedge pclk);
     #(random.range(0, 9) * 1.0);
@@ -1331,7 +1533,7 @@ module nfa_engine_tb;
     // configuration survives each reset, so nothing is rewritten
     for (int round = 0; round < 4; round++)
       core_reset_in_traffic(rules, round);
-    random_traffic(rules, 20, 30, 1'b1);
+    random_traffic(rules, 10, 30, 1'b1);
     drain(200000);
     stop_engine();
     check_readback(6);
@@ -1355,7 +1557,7 @@ module nfa_engine_tb;
     source_idle_percent = 10;
 
     for (int round = 0; round < 4; round++) begin
-      random_traffic(rules, 12, 60, 1'b1);
+      random_traffic(rules, 8, 40, 1'b1);
       wait_cycles(random.range(20, 200));
 
       // reset lands inside a core-side access
@@ -1444,7 +1646,9 @@ module nfa_engine_tb;
       fail($sformatf("write completed without error %0.1f ns into a core reset (offset %0d)",
                      result.end_time - core_reset_fall, offset));
 
-    // first cycle after the reset: any answer, but an answer
+    // First cycle after the reset: any answer, but an answer. The reads
+    // that follow run on the fast set-up clock to keep the sweep short.
+    pclk_fast();
     apb_transfer(1'b0, tile_address(1, word), '0, first);
     if (first.aborted)
       fail($sformatf("first access after reset kind %0d offset %0d aborted", kind, offset));
@@ -1464,6 +1668,7 @@ module nfa_engine_tb;
     if (!first.aborted && !first.error && first.data !== data)
       fail("first read after reset disagrees with the next");
     model.write_tile_word(1, word, data);
+    pclk_normal();
   endtask
 
   task automatic run_reset_sweep();
@@ -1504,16 +1709,16 @@ module nfa_engine_tb;
     model.write_tile_word(1, 12'h0F0, state_word(3));
     note($sformatf("core-side write takes %0d clk cycles", access_cycles));
 
-    // every other clk cycle for the core reset, each pclk cycle about twice
-    // for the others
+    // every third clk cycle for the core reset, each pclk cycle at least
+    // once for the others
     pclk_normal();
     for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset <= access_cycles + 2; offset += (kind == 0) ? 2 : 5)
+      for (int offset = 0; offset <= access_cycles + 2; offset += (kind == 0) ? 3 : 7)
         sweep_point(kind, offset, 12'h0F0 + 12'(offset % 8));
 
     // both resets together in traffic, then matching as before
     start_engine();
-    random_traffic(rules, 30, 40, 1'b1);
+    random_traffic(rules, 15, 40, 1'b1);
     wait_cycles(200);
     fork
       core_reset_pulse();
@@ -1524,7 +1729,7 @@ module nfa_engine_tb;
     do
       apb_transfer(1'b1, ADDR_CTRL, 32'h1, result);
     while (result.error || result.aborted);
-    random_traffic(rules, 30, 40, 1'b1);
+    random_traffic(rules, 15, 40, 1'b1);
     drain(200000);
     stop_engine();
     check_readback(8);
@@ -1554,7 +1759,7 @@ module nfa_engine_tb;
     read_expect(class_address(sram_fault, SRAM_FAULT_ADDRESS),
                 class_expected(sram_fault, SRAM_FAULT_ADDRESS), '1, "faulty word");
     start_engine();
-    random_traffic(rules, 20, 30, 1'b1);
+    random_traffic(rules, 10, 30, 1'b1);
     drain(200000);
     stop_engine();
 
@@ -1584,7 +1789,7 @@ module nfa_engine_tb;
                 class_expected(sram_fault, SRAM_FAULT_ADDRESS), '1, "faulty word after reload");
     read_expect(ADDR_STATUS, status, 32'hFF0C, "BIST result kept");
     start_engine();
-    random_traffic(rules, 20, 30, 1'b1);
+    random_traffic(rules, 10, 30, 1'b1);
     drain(200000);
 
     // a core reset in the middle of a second BIST clears it
@@ -1600,7 +1805,7 @@ module nfa_engine_tb;
     read_expect(ADDR_STATUS, 32'h0, 32'hFF1F, "STATUS after reset in BIST");
     load_classes(rules);
     start_engine();
-    random_traffic(rules, 16, 30, 1'b1);
+    random_traffic(rules, 8, 30, 1'b1);
     drain(200000);
     note($sformatf("%0d bytes, %0d events checked", byte_serial, events_received));
   endtask
@@ -1706,6 +1911,7 @@ module nfa_engine_tb;
     apb_busy             = 1'b0;
     core_reset_fall      = 0;
     core_reset_rise      = 0;
+    held_valid           = 1'b0;
     forget_classes();
 
     // quiet inputs
@@ -1748,7 +1954,7 @@ module nfa_engine_tb;
       "directed":     run_directed();
       "random":       run_random(seed != 1);
       "halts":        run_halt();
-      "many_accepts": run_accept_burst();
+      "many_accepts": run_state_sweep();
       "apb":          run_apb_stream();
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();

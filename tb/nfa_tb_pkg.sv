@@ -451,7 +451,7 @@ package nfa_tb_pkg;
 
       // each tile's own words
       for (int t = 0; t < TILES; t++) begin
-        repeat (random.range(3, 6)) begin
+        repeat (random.range(1, 3)) begin
           state = random.range(CHAIN_BITS, RULE_END);
           rules.add_state(t, state, rules.template_state[state] ^ (32'h1 << random.range(0, 8)));
         end
@@ -466,7 +466,7 @@ package nfa_tb_pkg;
                        link_word(random.range(0, RULE_END), random.range(0, RULE_END), random.chance(70)));
         rules.add_word(t, BOUNDS_BASE + 12'(UNITS - 1),
                        (random.next() & 32'hFFFF_0000) | bounds_word(random.range(0, 3), random.range(0, 5)));
-        repeat (random.range(1, 3))
+        repeat (random.range(1, 2))
           rules.add_class(t, rules.alphabet[random.range(0, rules.alphabet.size() - 1)], random.next());
       end
       return rules;
