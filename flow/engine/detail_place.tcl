@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# detail_place.tcl: engine repair and legal placement
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set out $::env(STAGE_OUT)
+
+set_routing_layers -signal $::env(ENGINE_MIN_ROUTING_LAYER)-$::env(ENGINE_MAX_ROUTING_LAYER)
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every port that switches gets its own buffer, the stitched scan ports too.
+# Clock inputs are left to the tree, and scan_en, which case analysis holds,
+# to the fanout tree that repair builds.
+buffer_ports
+
+# ---------------------------------------------------------------------------
+# Electrical repair and legalization
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max                                              > $out.timing.rpt
+report_tns                                                          >> $out.timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $out.timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1         >> $out.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.electrical.rpt
+report_design_area                                                   > $out.area.rpt
+check_setup -verbose                                                 > $out.check_setup.rpt
+puts [format "placed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+          [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+write_db  $out.odb
+write_def $out.def

@@ -1,0 +1,231 @@
+# ---------------------------------------------------------------------------
+# engine.mk: engine top settings by stage and make targets
+# ---------------------------------------------------------------------------
+
+ENGINE       := nfa_engine
+ENGINE_DIR   := $(BUILD)/$(ENGINE)
+ENGINE_FLOW  := flow/engine
+ENGINE_RTL   := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+ENGINE_SDC   := constraints/$(ENGINE).sdc
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+ENGINE_VT := RVT LVT
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The tile's views come from its own flow. A provisional abstract of the
+# same name can stand in for them while the tile is being built.
+ENGINE_TILE_LEF    ?= $(BUILD)/nfa_tile/views/nfa_tile.lef
+ENGINE_TILE_LIB    ?= $(BUILD)/nfa_tile/views/nfa_tile_SS.lib
+ENGINE_TILE_LIB_FF ?= $(BUILD)/nfa_tile/views/nfa_tile_FF.lib
+ENGINE_TILE_GDS    ?= $(BUILD)/nfa_tile/nfa_tile.gds
+ENGINE_SRAM_LEF    := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+ENGINE_SRAM_LIB    := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Widths in um. The west spine holds SRAMs 0 to 3 and the vertical buses,
+# the south spine the buses to tiles 4 to 7 and their spine registers.
+export ENGINE_SPINE_WIDTH    := 20.0
+export ENGINE_SOUTH_SPINE    := 24.0
+export ENGINE_TILE_CHANNEL   := 10.0
+export ENGINE_CORNER_CHANNEL := 10.0
+export ENGINE_EAST_MARGIN    := 10.0
+export ENGINE_HALO_X         := 1.5
+export ENGINE_HALO_Y         := 1.35
+export ENGINE_TAP_CELL       := TAPCELL_ASAP7_75t_R
+export ENGINE_TAP_DISTANCE   := 25
+
+# Tile pitches are whole numbers of these layers' tracks.
+export ENGINE_PIN_LAYER_VERTICAL   := M5
+export ENGINE_PIN_LAYER_HORIZONTAL := M4
+
+# Ports on the south edge stand on M3: the grid's M5 straps cross that edge
+# every 5.4 um and would short pins placed on M5 before the grid.
+export ENGINE_PORT_LAYER_VERTICAL := M3
+
+# The corner SRAMs stand on an 18 um pitch: each pin edge faces a column of
+# 9.64 um for its address mux and hold buffers.
+export ENGINE_SRAM_GAP := 9.64
+
+# A tile's spine registers stay in a region this far either side of its pin
+# centre and this deep below its south edge, 46 um at most from the centre.
+export ENGINE_SPINE_REACH := 36.0
+export ENGINE_SPINE_DEPTH := 10.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+export ENGINE_TILE_SUPPLY_LAYER := M7
+export ENGINE_BUMP_PITCH        := 40.0
+
+# Pitch and offset of the M5 straps in grid.tcl, which the south ports
+# keep clear of.
+export ENGINE_M5_STRAP_PITCH  := 5.40
+export ENGINE_M5_STRAP_OFFSET := 0.300
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export ENGINE_MIN_ROUTING_LAYER := M2
+export ENGINE_MAX_ROUTING_LAYER := M7
+export ENGINE_PLACE_DENSITY     := 0.60
+export ENGINE_PLACE_SEED        := 1
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+export ENGINE_SCAN_MAX_LENGTH := 2200
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# Clock wires stay on M5 to M7, the layers by which the tree's estimate
+# prices them. From M4 up, the routed register tree came out some 35 ps
+# later than built, and hold repair then took 1,600 buffers. Margins are in
+# ps. Setup keeps 30 ps in hand: without it, one grid change moved an SRAM
+# read net onto a slow route and lost 70 ps from global route to extraction.
+export ENGINE_MIN_CLOCK_LAYER    := M5
+export ENGINE_CLOCK_WIRE_LAYER   := M5
+export ENGINE_CLOCK_ROOT_BUFFER  := BUFx24_ASAP7_75t_L
+export ENGINE_CLOCK_BUFFERS      := BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export ENGINE_CLOCK_MAX_SKEW     := 30
+export ENGINE_SRAM_CLOCK_BUFFER  := BUFx4f_ASAP7_75t_L
+export ENGINE_SETUP_MARGIN       := 30
+export ENGINE_HOLD_MARGIN        := 15
+
+# Leaf clusters of 40 registers, against the builder's own smaller ones,
+# keep the registers of the spines and the corner within 30 ps of each
+# other.
+export ENGINE_CLOCK_CLUSTER_SIZE := 40
+
+# A tile clock pin that lies ahead of the registers by more than the tile's
+# own insertion delay and this tolerance (ps) gets a pad buffer after global
+# routing, a round at a time.
+export ENGINE_TILE_CLOCK_PAD       := BUFx12f_ASAP7_75t_L
+export ENGINE_TILE_CLOCK_TOLERANCE := 8
+export ENGINE_TILE_CLOCK_ROUNDS    := 6
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export ENGINE_ROUTING_ADJUSTMENT := 0.15
+export ENGINE_FILL_CELLS         := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Percent of the slew and capacitance limits kept in hand by the repair on
+# global routes, for the difference to extraction.
+export ENGINE_SLEW_MARGIN := 20
+export ENGINE_CAP_MARGIN  := 20
+
+# ---------------------------------------------------------------------------
+# Every stage
+# ---------------------------------------------------------------------------
+export ENGINE_THREADS := 8
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+ENGINE_LIBS    := $(call liberty,$(ENGINE_VT),SS)
+ENGINE_LEFS    := $(call cell_lefs,$(ENGINE_VT))
+ENGINE_NETLIST := $(ENGINE_DIR)/synth/$(ENGINE).v
+ENGINE_GDS     := $(ENGINE_DIR)/$(ENGINE).gds
+ENGINE_LOAD    := $(ENGINE_FLOW)/load.tcl $(ENGINE_SDC) $(ENGINE_FLOW)/engine.mk
+
+$(ENGINE_DIR)/%: export NETLIST    := $(abspath $(ENGINE_NETLIST))
+$(ENGINE_DIR)/%: export SDC        := $(abspath $(ENGINE_SDC))
+$(ENGINE_DIR)/%: export LIB_FILES  := $(ENGINE_LIBS)
+$(ENGINE_DIR)/%: export CELL_LEFS  := $(ENGINE_LEFS)
+$(ENGINE_DIR)/%: export MACRO_LEFS := $(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))
+$(ENGINE_DIR)/%: export MACRO_LIBS := $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
+
+.PHONY: engine engine-synth engine-floorplan engine-grid engine-place engine-cts engine-global-route \
+        engine-route engine-final engine-gds engine-picture engine-bumps engine-clean
+
+engine:              engine-gds engine-picture
+engine-synth:        $(ENGINE_NETLIST)
+engine-floorplan:    $(ENGINE_DIR)/1_floorplan.odb
+engine-grid:         $(ENGINE_DIR)/3_grid.odb
+engine-place:        $(ENGINE_DIR)/6_detail_place.odb
+engine-cts:          $(ENGINE_DIR)/7_cts.odb
+engine-global-route: $(ENGINE_DIR)/8_global_route.odb
+engine-route:        $(ENGINE_DIR)/9_detail_route.odb
+engine-final:        $(ENGINE_DIR)/10_final.odb
+engine-gds:          $(ENGINE_GDS)
+
+# Synthesis, the tile a black box with its Liberty timing
+$(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_TILE_LIB) $(ENGINE_FLOW)/engine.mk
+	$(call synthesize,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB)),$(ENGINE_DIR)/synth,)
+
+# Layout stages, each from the database of the one before
+$(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_LOAD) $(ENGINE_TILE_LEF)
+	unset STAGE_IN; STAGE_OUT=$(abspath $(basename $@)) $(call layout,$(ENGINE_FLOW)/floorplan.tcl,$(basename $@).log)
+
+$(ENGINE_DIR)/2_scan_swap.odb:    $(ENGINE_DIR)/1_floorplan.odb    $(ENGINE_FLOW)/scan_swap.tcl    $(ENGINE_LOAD)
+$(ENGINE_DIR)/3_grid.odb:         $(ENGINE_DIR)/2_scan_swap.odb    $(ENGINE_FLOW)/grid.tcl         $(ENGINE_LOAD)
+$(ENGINE_DIR)/4_global_place.odb: $(ENGINE_DIR)/3_grid.odb         $(ENGINE_FLOW)/global_place.tcl $(ENGINE_LOAD)
+$(ENGINE_DIR)/5_scan_stitch.odb:  $(ENGINE_DIR)/4_global_place.odb $(ENGINE_FLOW)/scan_stitch.tcl  $(ENGINE_LOAD)
+$(ENGINE_DIR)/6_detail_place.odb: $(ENGINE_DIR)/5_scan_stitch.odb  $(ENGINE_FLOW)/detail_place.tcl $(ENGINE_LOAD)
+
+$(ENGINE_DIR)/7_cts.odb:          $(ENGINE_DIR)/6_detail_place.odb $(ENGINE_FLOW)/cts.tcl          $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl
+$(ENGINE_DIR)/8_global_route.odb: $(ENGINE_DIR)/7_cts.odb          $(ENGINE_FLOW)/global_route.tcl $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl
+$(ENGINE_DIR)/9_detail_route.odb: $(ENGINE_DIR)/8_global_route.odb $(ENGINE_FLOW)/detail_route.tcl $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl
+$(ENGINE_DIR)/10_final.odb:       $(ENGINE_DIR)/9_detail_route.odb $(ENGINE_FLOW)/final.tcl        $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl
+
+ENGINE_STAGES := $(addprefix $(ENGINE_DIR)/,2_scan_swap 3_grid 4_global_place 5_scan_stitch 6_detail_place 7_cts \
+                                            8_global_route 9_detail_route 10_final)
+
+$(addsuffix .odb,$(ENGINE_STAGES)):
+	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(basename $@)) \
+	    $(call layout,$(word 2,$^),$(basename $@).log)
+
+# From the clock tree on, setup and hold are repaired at both corners, each
+# with its own views of the cells, the tile and the SRAM. The SRAM has one
+# view only, derated in the constraints.
+ENGINE_TWO_CORNERS := $(addprefix $(ENGINE_DIR)/,7_cts.odb 8_global_route.odb 9_detail_route.odb 10_final.odb)
+
+# The settings are private: the tile's own rules, which these stages may
+# call on through its views, must not see the corners.
+$(ENGINE_TWO_CORNERS): private export CORNERS      := SS FF
+$(ENGINE_TWO_CORNERS): private export LIB_FILES_SS := $(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
+$(ENGINE_TWO_CORNERS): private export LIB_FILES_FF := $(call liberty,$(ENGINE_VT),FF) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB_FF))
+$(ENGINE_TWO_CORNERS): private export TILE_LIB_SS  := $(abspath $(ENGINE_TILE_LIB))
+$(ENGINE_TWO_CORNERS): private export TILE_LIB_FF  := $(abspath $(ENGINE_TILE_LIB_FF))
+
+# Final layout, the cells and tiles kept as instances of their own layouts.
+# The kit has no layout of the SRAM, which stays an empty cell.
+$(ENGINE_GDS): $(ENGINE_DIR)/10_final.odb $(ENGINE_FLOW)/gds.py $(ENGINE_TILE_GDS)
+	$(PYTHON) $(ENGINE_FLOW)/gds.py --def $(ENGINE_DIR)/10_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(addprefix --lef ,$(ENGINE_LEFS) $(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))) \
+	    $(addprefix --gds ,$(call cell_gds,$(ENGINE_VT)) $(abspath $(ENGINE_TILE_GDS))) --abstract 'fakeram7_*' \
+	    --out $@ > $(ENGINE_DIR)/gds.log 2>&1 || (tail -20 $(ENGINE_DIR)/gds.log; exit 1)
+	tail -1 $(ENGINE_DIR)/gds.log
+
+# Bump feed points for the IR sign-off. They follow the outline, so the
+# committed list is written anew from the floorplan and a changed outline
+# shows in its diff.
+engine-bumps: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_FLOW)/bumps.tcl
+	STAGE_IN=$(abspath $<) BUMPS_OUT=$(abspath $(ENGINE_FLOW)/bumps.toml) \
+	    $(call layout,$(ENGINE_FLOW)/bumps.tcl,$(ENGINE_DIR)/bumps.log)
+
+# Pictures: the placement without supply wires, the grid with M8 and M9 only
+engine-picture: $(ENGINE_DIR)/6_detail_place.png $(ENGINE_DIR)/3_grid.png
+
+ENGINE_PICTURE = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(ENGINE_LEFS)" \
+                 MACRO_LEFS="$(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))" \
+                 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 $(ENGINE_FLOW)/picture.tcl
+
+$(ENGINE_DIR)/6_detail_place.png: $(ENGINE_DIR)/6_detail_place.odb $(ENGINE_FLOW)/picture.tcl
+	DEF_IN=$(ENGINE_DIR)/6_detail_place.def IMAGE_OUT=$@ PICTURE_HIDE="Nets/Power Nets/Ground" \
+	    $(ENGINE_PICTURE) > $(ENGINE_DIR)/6_detail_place.picture.log 2>&1
+
+$(ENGINE_DIR)/3_grid.png: $(ENGINE_DIR)/3_grid.odb $(ENGINE_FLOW)/picture.tcl
+	DEF_IN=$(ENGINE_DIR)/3_grid.def IMAGE_OUT=$@ \
+	    PICTURE_HIDE="Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7" \
+	    $(ENGINE_PICTURE) > $(ENGINE_DIR)/3_grid.picture.log 2>&1
+
+engine-clean:
+	rm -rf $(ENGINE_DIR)/synth $(ENGINE_DIR)/[0-9]_* $(ENGINE_DIR)/[0-9][0-9]_* $(ENGINE_DIR)/*.log $(ENGINE_DIR)/*.png $(ENGINE_DIR)/*.gds

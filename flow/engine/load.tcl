@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------------------
+# load.tcl: engine technology, views and the previous stage
+# ---------------------------------------------------------------------------
+
+# A fixed thread count keeps placement and routing repeatable.
+set_thread_count $::env(ENGINE_THREADS)
+
+# ---------------------------------------------------------------------------
+# Technology, cells and macros
+# ---------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+# Standard cells come first: their Liberty sets the time unit (ps). Stages
+# from the clock tree on load the slow and the fast corner together, each
+# with its own views of the cells, the tile and the SRAM.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach liberty $::env(LIB_FILES_$corner) {
+            read_liberty -corner $corner $liberty
+        }
+    }
+} else {
+    foreach liberty [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+        read_liberty $liberty
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+if {[info exists ::env(STAGE_IN)]} {
+    read_db $::env(STAGE_IN)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design nfa_engine
+}
+
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
