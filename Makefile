@@ -221,7 +221,7 @@ tile-clean:
 	rm -rf $(TILE_DIR)
 
 # ---------------------------------------------------------------------------
-# Continuous integration
+# Flow checks of continuous integration
 # ---------------------------------------------------------------------------
 ci-flow: tile-place tile-equivalence tile-check-floorplan check-floorplan-fails \
          check-constraints-fails check-setup-fails check-macros-fails check-supplies-fails
@@ -230,3 +230,40 @@ ci-flow: tile-place tile-equivalence tile-check-floorplan check-floorplan-fails 
 # Top
 # ---------------------------------------------------------------------------
 -include flow/engine/engine.mk
+include flow/checks.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The sign-off command judges each level; every run gets its own folder.
+SIGNOFF     := signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: all ci ci-function ci-early signoff signoff-tile signoff-engine
+
+all: tile-gds tile-views engine
+
+signoff-tile: tile-gds tile-views
+	$(SIGNOFF) run signoff/$(TILE).toml
+
+signoff-engine: engine signoff-tile
+	$(SIGNOFF) run signoff/nfa_engine.toml
+
+signoff: signoff-engine
+	$(MAKE) own-checks
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Function of both levels from the sources, the tile's flow through
+# placement with its equivalence and floorplan checks, and the early
+# constraint checks of the placed tile and the synthesized top.
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_$(TILE)
+	$(SIGNOFF) run signoff/nfa_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_nfa_engine
+
+ci-early: tile-place engine-synth
+	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_PLACED).def --out $(SIGNOFF_OUT)/ci_$(TILE).early
+	$(SIGNOFF) run signoff/nfa_engine.toml --early $(ENGINE_NETLIST) --out $(SIGNOFF_OUT)/ci_nfa_engine.early
