@@ -264,6 +264,6 @@ ci-function:
 	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_$(TILE)
 	$(SIGNOFF) run signoff/nfa_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_nfa_engine
 
-ci-early: tile-place engine-synth
+ci-early: tile-place tile-views engine-synth
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_PLACED).def --out $(SIGNOFF_OUT)/ci_$(TILE).early
 	$(SIGNOFF) run signoff/nfa_engine.toml --early $(ENGINE_NETLIST) --out $(SIGNOFF_OUT)/ci_nfa_engine.early
