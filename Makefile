@@ -239,9 +239,9 @@ include flow/checks.mk
 SIGNOFF     := signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all ci ci-function ci-early signoff signoff-tile signoff-engine
+.PHONY: all ci ci-function ci-early signoff signoff-tile signoff-engine readme-picture
 
-all: tile-gds tile-views engine
+all: tile-gds tile-views engine engine-views
 
 signoff-tile: tile-gds tile-views
 	$(SIGNOFF) run signoff/$(TILE).toml
@@ -261,9 +261,47 @@ signoff: signoff-engine
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_$(TILE)
-	$(SIGNOFF) run signoff/nfa_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_nfa_engine
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_$(TILE)
+	$(SIGNOFF) run signoff/nfa_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_nfa_engine
 
 ci-early: tile-place tile-views engine-synth
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_PLACED).def --out $(SIGNOFF_OUT)/ci_$(TILE).early
 	$(SIGNOFF) run signoff/nfa_engine.toml --early $(ENGINE_NETLIST) --out $(SIGNOFF_OUT)/ci_nfa_engine.early
+
+# ---------------------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------------------
+# The README's picture is generated here and committed with this rule.
+doc/images/nfa_engine.png: $(ENGINE_DIR)/10_final.odb $(ENGINE_FLOW)/picture.tcl
+	mkdir -p $(dir $@)
+	DEF_IN=$(ENGINE_DIR)/10_final.def IMAGE_OUT=$(abspath $@) PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=0.6 \
+	    $(ENGINE_PICTURE) > $(ENGINE_DIR)/readme_picture.log 2>&1
+
+readme-picture: doc/images/nfa_engine.png
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# GDS, abstract, timing model per corner, final netlist, parasitics and
+# constraints of each level, and the IR maps of the eight placements.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: tile-gds tile-views engine-gds engine-views check-ir-maps
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/nfa_engine/ir
+	cp $(TILE_GDS) $(TILE_DIR)/views/$(TILE).lef $(HANDOFF)/$(TILE)/
+	cp $(TILE_FINAL).v $(HANDOFF)/$(TILE)/$(TILE).v
+	cp $(TILE_FINAL).spef $(HANDOFF)/$(TILE)/$(TILE).spef
+	for corner in SS TT FF; do \
+	    cp $(TILE_DIR)/views/$(TILE)_$$corner.lib $(HANDOFF)/$(TILE)/$(TILE)_$$(echo $$corner | tr A-Z a-z).lib; \
+	    cp $(ENGINE_DIR)/views/nfa_engine_$$corner.lib $(HANDOFF)/nfa_engine/nfa_engine_$$(echo $$corner | tr A-Z a-z).lib; \
+	done
+	cp $(TILE_SDC) $(HANDOFF)/$(TILE)/$(TILE)_func.sdc
+	cp $(TILE_SHIFT) $(HANDOFF)/$(TILE)/$(TILE)_shift.sdc
+	cp $(ENGINE_GDS) $(ENGINE_DIR)/views/nfa_engine.lef $(HANDOFF)/nfa_engine/
+	cp $(ENGINE_DIR)/10_final.v $(HANDOFF)/nfa_engine/nfa_engine.v
+	cp $(ENGINE_DIR)/10_final.spef $(HANDOFF)/nfa_engine/nfa_engine.spef
+	cp $(ENGINE_SDC) $(HANDOFF)/nfa_engine/nfa_engine_func.sdc
+	cp constraints/nfa_engine_shift.sdc $(HANDOFF)/nfa_engine/nfa_engine_shift.sdc
+	cp $(BUILD)/ir/* $(HANDOFF)/nfa_engine/ir/

@@ -229,3 +229,33 @@ $(ENGINE_DIR)/3_grid.png: $(ENGINE_DIR)/3_grid.odb $(ENGINE_FLOW)/picture.tcl
 
 engine-clean:
 	rm -rf $(ENGINE_DIR)/synth $(ENGINE_DIR)/[0-9]_* $(ENGINE_DIR)/[0-9][0-9]_* $(ENGINE_DIR)/*.log $(ENGINE_DIR)/*.png $(ENGINE_DIR)/*.gds
+
+# ---------------------------------------------------------------------------
+# Views for chip integration
+# ---------------------------------------------------------------------------
+# One session a corner, from constraints without the input drivers, which
+# the model would count into every arc: $(call engine_view,CORNER,SETTINGS)
+ENGINE_VIEWS := $(ENGINE_DIR)/views/$(ENGINE).lef $(foreach corner,SS TT FF,$(ENGINE_DIR)/views/$(ENGINE)_$(corner).lib)
+
+define engine_view
+	STAGE_IN=$(abspath $(ENGINE_DIR)/10_final.odb) SPEF=$(abspath $(ENGINE_DIR)/10_final.spef) \
+	VIEW_DIR=$(abspath $(ENGINE_DIR)/views) CORNER=$(1) $(2) \
+	SDC=$(abspath $(ENGINE_DIR)/views/$(ENGINE)_views.sdc) LIB_FILES="$(call liberty,$(ENGINE_VT),$(1))" \
+	MACRO_LIBS="$(ENGINE_SRAM_LIB) $(abspath $(BUILD)/nfa_tile/views/nfa_tile_$(1).lib)" \
+	    $(call layout,$(ENGINE_FLOW)/views.tcl,$(ENGINE_DIR)/views/$(ENGINE)_$(1).log)
+endef
+
+$(ENGINE_DIR)/views/$(ENGINE)_views.sdc: $(ENGINE_SDC)
+	mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(ENGINE_DIR)/views/$(ENGINE).lef: $(ENGINE_DIR)/10_final.odb $(ENGINE_FLOW)/views.tcl $(ENGINE_DIR)/views/$(ENGINE)_views.sdc
+	$(call engine_view,SS,ABSTRACT=$(abspath $@))
+
+$(ENGINE_DIR)/views/$(ENGINE)_SS.lib: $(ENGINE_DIR)/views/$(ENGINE).lef ;
+
+$(ENGINE_DIR)/views/$(ENGINE)_%.lib: $(ENGINE_DIR)/10_final.odb $(ENGINE_FLOW)/views.tcl $(ENGINE_DIR)/views/$(ENGINE)_views.sdc
+	$(call engine_view,$*,)
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEWS)

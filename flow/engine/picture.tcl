@@ -14,4 +14,9 @@ foreach control $::env(PICTURE_HIDE) {
     lappend options -display_option [list $control false]
 }
 
-save_image -resolution 0.25 {*}$options $::env(IMAGE_OUT)
+# Microns per pixel
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_OUT)
