@@ -271,13 +271,20 @@ ci-early: tile-place tile-views engine-synth
 # ---------------------------------------------------------------------------
 # Pictures for the documents
 # ---------------------------------------------------------------------------
-# The README's picture is generated here and committed with this rule.
+# The pictures of both routed levels are generated here and committed
+# with these rules.
 doc/images/nfa_engine.png: $(ENGINE_DIR)/10_final.odb $(ENGINE_FLOW)/picture.tcl
 	mkdir -p $(dir $@)
 	DEF_IN=$(ENGINE_DIR)/10_final.def IMAGE_OUT=$(abspath $@) PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=0.6 \
 	    $(ENGINE_PICTURE) > $(ENGINE_DIR)/readme_picture.log 2>&1
 
-readme-picture: doc/images/nfa_engine.png
+doc/images/nfa_tile.png: $(TILE_FINAL).odb flow/engine/picture.tcl
+	mkdir -p $(dir $@)
+	DEF_IN=$(TILE_FINAL).def IMAGE_OUT=$(abspath $@) CELL_LEFS="$(TILE_LEFS)" MACRO_LEFS= \
+	PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads 4 flow/engine/picture.tcl > $(TILE_DIR)/readme_picture.log 2>&1
+
+readme-picture: doc/images/nfa_engine.png doc/images/nfa_tile.png
 
 # ---------------------------------------------------------------------------
 # Hand-off views
