@@ -40,6 +40,12 @@ SDC          ``build/handoff/LEVEL/LEVEL_MODE.sdc``                constraints, 
 IR maps      ``build/handoff/nfa_engine/ir/``                      static drop per placement and of the top
 ===========  ====================================================  ================================================
 
+The engine's abstract obstructs its whole bounding box on every layer it
+uses, the notch included, so a chip-level flow sees the notch as occupied.
+The notch holds no cell or wire of the engine, but the abstract must be cut
+back to the L before the packet buffer can be placed in it. This is an open
+item of the hand-off.
+
 Each Liberty view is written for one corner. The SRAM's own model has a
 typical view only, so arcs through the class SRAMs are estimates at the slow
 and fast corners.

@@ -16,6 +16,13 @@ match as a 64-bit event. The engine is built in ASAP7 as two hardened levels.
 The tile ``nfa_tile`` is placed eight times, and the top ``nfa_engine`` holds
 the tiles, eight class SRAMs and the shared logic.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 02c9090, after the first sign-off of both
+levels. From then on an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and the change is recorded with it.
+
 Data flow
 ~~~~~~~~~
 
