@@ -56,19 +56,19 @@ add_pdn_stripe -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80        -offset
 add_pdn_stripe -layer M8 -width 1.600 -spacing 6.400 -pitch $mesh_pitch  -offset $mesh_offset
 add_pdn_stripe -layer M9 -width 1.600 -spacing 6.400 -pitch $mesh_pitch  -offset $mesh_offset
 
+# The SRAMs of the west spine and of the corner block sit between the VSS
+# bumps, and with denser M8 at the inside corner alone VSS dropped up to
+# 1.9% there. A second set of M8 pairs, 12 um after the first, runs over
+# the whole L.
+add_pdn_stripe -layer M8 -width 1.600 -spacing 2.400 -pitch $mesh_pitch -offset [expr {$mesh_offset + 12.0}]
+
 # The inside corner draws the hottest tiles' current from bumps on one side
-# only. A second set of pairs, 12 um after the first, halves the M8 and M9
-# pitch for 80 um on either side of it.
+# only. A second set of M9 pairs halves the pitch for 80 um on either side
+# of it, and one more pair stands over the west spine's SRAMs.
 set dense_reach 80.0
 set dense_pairs [expr {int(2 * $dense_reach / $mesh_pitch)}]
 set dense_x [expr {floor(($corner_x - $dense_reach) / $mesh_pitch) * $mesh_pitch + $mesh_offset + 12.0}]
-set dense_y [expr {floor(($corner_y - $dense_reach) / $mesh_pitch) * $mesh_pitch + $mesh_offset + 12.0}]
-add_pdn_stripe -layer M8 -width 1.600 -spacing 2.400 -pitch $mesh_pitch -offset $dense_y -number_of_straps $dense_pairs
 add_pdn_stripe -layer M9 -width 1.600 -spacing 2.400 -pitch $mesh_pitch -offset $dense_x -number_of_straps $dense_pairs
-
-# The west spine's SRAMs sit between the VSS bumps of the first column, and
-# SRAM 0 has none above it, so VSS dropped 1.63% there. One more pair over
-# the SRAMs, centred at 4 um, took it to 1.57%.
 add_pdn_stripe -layer M9 -width 1.600 -spacing 2.400 -pitch $mesh_pitch -offset 4.0 -number_of_straps 1
 
 # Via cut pitches keep the deck's V6 and V8 spacing.
@@ -104,8 +104,8 @@ pdngen -failed_via_report $::env(STAGE_OUT).failed_vias.rpt
 # ---------------------------------------------------------------------------
 check_power_grid -net VDD
 check_power_grid -net VSS
-puts [format "grid: mesh pitch %.1f um on M8 and M9, halved for %.0f um round (%.2f, %.2f)" \
-          $mesh_pitch $dense_reach $corner_x $corner_y]
+puts [format "grid: pairs every %.1f um on M8 and %.1f um on M9, every %.1f um for %.0f um round (%.2f, %.2f)" \
+          [expr {$mesh_pitch / 2}] $mesh_pitch [expr {$mesh_pitch / 2}] $dense_reach $corner_x $corner_y]
 
 # ---------------------------------------------------------------------------
 # Results
