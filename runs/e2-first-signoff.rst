@@ -49,3 +49,21 @@ Coverage lines / branches   98.0% / 98.7%
 
 The DRC deck ran on a sample of windows, and 256,198 markers in rules that
 stock blocks also break were not judged.
+
+The grid was then thickened: a second set of M8 pairs 12 um after the
+first over the whole L, and one more M9 pair over the west spine's SRAMs.
+The engine was rebuilt on the RTL of the RTL freeze (E3). Its setup slack
+at sign-off's extraction was +58.3 ps at SS and its hold +12.8 ps at FF, and
+a partial sign-off of power, IR and DRC passed.
+
+==========================  ==========  ==========
+Figure                      E2          E3
+==========================  ==========  ==========
+IR drop VSS                 1.92%       1.38%
+IR drop VDD                 1.54%       0.96%
+Power (virus, TT)           89.4 mW     89.5 mW
+DRC violations              0           0
+==========================  ==========  ==========
+
+E3 has not had a whole sign-off run, so its bench, gate simulation and
+levels checks were not run on it.

@@ -19,7 +19,9 @@ a figure that the stage does not give. The commit column names the commit
 whose sources the run read, or the commit that followed when the sources
 were not yet committed. T1 and E1 read the sources of commit fff10cb and
 5be2f09, T2 to T4 those of fff10cb, and E2 the RTL of 8674219 with the flow
-of dd80743.
+of dd80743. E3 is the rebuild on the RTL of 02c9090 with the grid of
+98d95bc, judged only by a partial sign-off of power, IR and DRC with the
+setup and hold of its own final stage.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ========================
 Run     Level       Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area um2   Record
@@ -30,6 +32,7 @@ T2      nfa_tile    global route     +3.2      0         +8.8      0         \- 
 T3      nfa_tile    sign-off         +23.5     0         +10.7     0         0      4,306.5    `t3-first-signoff`_
 T4      nfa_tile    sign-off         +29.4     0         +9.7      0         0      4,306.5    `t3-first-signoff`_
 E2      nfa_engine  sign-off         +67.3     0         +11.4     10 edges  0      2,523.3    `e2-first-signoff`_
+E3      nfa_engine  power, IR, DRC   +58.3     0         +12.8     1 edge    0      2,645.0    `e2-first-signoff`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ========================
 
 .. _t1-states: t1-states.rst

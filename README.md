@@ -38,7 +38,7 @@ integration at commit 60bf0b3.
 | SLVT share | 28% | 0% (LVT 3.7% in the tile, 26.0% at the top) | F1 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 supply | met | T4, E2, F1 |
 | Tile IR drop, own share | 0.8% | 0.23% (1.62 mV) | T4 |
-| Engine IR drop, own share | 1.6% | 1.92% on VSS (13.5 mV) | E2 |
+| Engine IR drop, own share | 1.6% | 1.92% on VSS (13.5 mV); 1.38% after the grid change | E2; E3 (partial run) |
 | IR drop per placement, both levels | 2.4% at virus power (3% at 1.25x) | 1.29% worst (tile 1, VSS) | F1 |
 | SRAM power as counted | at least 2.0 mW | 2.82 to 2.86 mW | F1 |
 | Tile cells, first synthesis | 26,000 (estimate) | 25,316 logic cells at 252 states | T1 |
@@ -59,10 +59,12 @@ the own checks of scan, reset state, SLVT, utilization and channels.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- The engine's own IR drop is 1.92% on VSS against its 1.6% share (E2). The
-  worst point is the root buffer of the SRAM clock in the west spine, far
-  from the nearest VSS bump. The sum over both levels stays within 2.4% at
-  every placement (F1), but the engine's share is not met yet.
+- The engine's own IR drop was 1.92% on VSS against its 1.6% share in its
+  last whole run (E2), worst at the root buffer of the SRAM clock in the west
+  spine. A thicker M8 mesh gave 1.38% (E3), but only in a partial run of
+  power, IR and DRC; a whole run of the engine on the frozen RTL is still to
+  be made. The sum over both levels stays within 2.4% at every placement
+  (F1).
 - The engine's `levels` check needs a passing tile run on the same GDS and
   RTL, and both levels' `record` check needs a recorded run
   (`runs/signoff.csv`).
