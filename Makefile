@@ -148,8 +148,8 @@ $(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_FINAL).odb $(TILE_FLOW)/views.tcl $(TILE
 	$(call tile_view,$*,)
 
 # Final layout, the cells kept as instances of the kit's own layouts
-$(TILE_GDS): $(TILE_FINAL).odb $(TILE_FLOW)/gds.py
-	$(PYTHON) $(TILE_FLOW)/gds.py --def $(TILE_FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(TILE_GDS): $(TILE_FINAL).odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(TILE_FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(TILE_LEFS)) $(addprefix --gds ,$(call cell_gds,$(TILE_VT))) \
 	    --out $@ > $(TILE_DIR)/gds.log 2>&1 || (tail -20 $(TILE_DIR)/gds.log; exit 1)
 	tail -1 $(TILE_DIR)/gds.log

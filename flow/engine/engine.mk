@@ -197,8 +197,8 @@ $(ENGINE_TWO_CORNERS): private export TILE_LIB_FF  := $(abspath $(ENGINE_TILE_LI
 
 # Final layout, the cells and tiles kept as instances of their own layouts.
 # The kit has no layout of the SRAM, which stays an empty cell.
-$(ENGINE_GDS): $(ENGINE_DIR)/10_final.odb $(ENGINE_FLOW)/gds.py $(ENGINE_TILE_GDS)
-	$(PYTHON) $(ENGINE_FLOW)/gds.py --def $(ENGINE_DIR)/10_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(ENGINE_GDS): $(ENGINE_DIR)/10_final.odb flow/gds.py $(ENGINE_TILE_GDS)
+	$(PYTHON) flow/gds.py --def $(ENGINE_DIR)/10_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(ENGINE_LEFS) $(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))) \
 	    $(addprefix --gds ,$(call cell_gds,$(ENGINE_VT)) $(abspath $(ENGINE_TILE_GDS))) --abstract 'fakeram7_*' \
 	    --out $@ > $(ENGINE_DIR)/gds.log 2>&1 || (tail -20 $(ENGINE_DIR)/gds.log; exit 1)

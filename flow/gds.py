@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# gds.py: engine GDS from the final DEF, cells, tile and SRAM
+# gds.py: GDS of a level from its final DEF and layouts
 # ---------------------------------------------------------------------------
 
 import argparse
