@@ -11,23 +11,26 @@ the match merge and queue, APB configuration and memory BIST.
 
 ![Engine layout](doc/images/nfa_engine.png)
 
-The RTL is frozen at commit 02c9090. The design is not signed off yet. The status below gives each target with
+The RTL is frozen at commit 02c9090. The tile is signed off (run T5); the
+engine is not yet. The status below gives each target with
 its measured figure and the run that gave it.
 
 ## Targets and results
 
 The figures come from the runs named in the last column, which
-[runs/index.rst](runs/index.rst) describes: T4 is the tile's sign-off and E2
-the engine's sign-off, both on the layouts built from commit 8674219 with the
-flow of commit dd80743. F1 is the project's own checks (`make own-checks`) on
-those two layouts. B1 is the function check of both levels in continuous
-integration at commit 60bf0b3.
+[runs/index.rst](runs/index.rst) describes. T5 is the tile's whole sign-off on
+the frozen RTL of commit 60bf0b3, which gave SIGNOFF PASS. E2 is the engine's
+last whole sign-off, on the RTL of commit 8674219 with the flow of commit
+dd80743, and E3 the engine rebuilt on the frozen RTL with the grid of commit
+98d95bc, judged by a partial run. F1 is the project's own checks
+(`make own-checks`) on the tile of T4 and the engine before E2. B1 is the
+function check of both levels in continuous integration at commit 60bf0b3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 1.0 ns | setup slack +29.4 ps | T4 |
+| Core clock at SS, tile | 1.0 ns | setup slack +29.4 ps | T5 |
 | Core clock at SS, engine | 1.0 ns | setup slack +67.3 ps | E2 |
-| Hold at SS and FF, tile / engine | 0 ps, 8 ps uncertainty | +9.7 ps / +11.4 ps at FF | T4, E2 |
+| Hold at SS and FF, tile / engine | 0 ps, 8 ps uncertainty | +9.7 ps / +11.4 ps at FF | T5, E2 |
 | Flat timing over both levels | 0 ps | setup +27.4 ps at SS, hold +9.7 ps at FF | F1 |
 | Skew over all registers of both levels | 100 ps | 66.4 ps at SS, 39.3 ps at FF | F1 |
 | Stream in and out, match out, APB budgets | 400 ps, 550 ps, 5 ns | met (sdc and slack checks pass) | E2 |
@@ -36,8 +39,8 @@ integration at commit 60bf0b3.
 | Tile utilization | 52% | 51.8% outline, 57.8% routed | F1 |
 | Channels between tiles | 10 um | 9.98 um | F1 |
 | SLVT share | 28% | 0% (LVT 3.7% in the tile, 26.0% at the top) | F1 |
-| Routing layers | tile M1-M6, top M1-M7, M8-M9 supply | met | T4, E2, F1 |
-| Tile IR drop, own share | 0.8% | 0.23% (1.62 mV) | T4 |
+| Routing layers | tile M1-M6, top M1-M7, M8-M9 supply | met | T5, E2, F1 |
+| Tile IR drop, own share | 0.8% | 0.23% (1.62 mV) | T5 |
 | Engine IR drop, own share | 1.6% | 1.92% on VSS (13.5 mV); 1.38% after the grid change | E2; E3 (partial run) |
 | IR drop per placement, both levels | 2.4% at virus power (3% at 1.25x) | 1.29% worst (tile 1, VSS) | F1 |
 | SRAM power as counted | at least 2.0 mW | 2.82 to 2.86 mW | F1 |
@@ -45,13 +48,13 @@ integration at commit 60bf0b3.
 | Top cells, first synthesis | 14,000 (estimate) | about 7,900 logic cells | E1 |
 | Scan chains | 2,200 flops | 2,190 (tile pairs), 1,151 (top clk), 95 (pclk) | F1 |
 | Mutants caught, tile / engine | 85% and 70% | 90% and 100% / 86.7% and 85% | B1 |
-| Coverage, tile / engine | 90% lines and branches | 100% / 98.0% lines, 98.7% branches | T4, E2 |
-| DRC, router violations | 0 | 0 at both levels | T4, E2 |
-| Power-virus power | none | 7.68 mW per tile, 89.4 mW engine | T4, E2 |
+| Coverage, tile / engine | 90% lines and branches | 100% / 98.0% lines, 98.7% branches | T5, E2 |
+| DRC, router violations | 0 | 0 at both levels | T5, E2 |
+| Power-virus power | none | 7.68 mW per tile, 89.4 mW engine | T5, E2 |
 
 ## Status
 
-Closed: the RTL of both levels with its testbench, reference model,
+Closed: the tile, with SIGNOFF PASS in run T5; the RTL of both levels with its testbench, reference model,
 mutant and coverage bars; the tile's layout with timing, IR, DRC, LVS and
 routing met at sign-off; the engine's layout with timing, DRC, LVS and routing
 met; flat timing, skew and the IR map of every placement within their limits;
@@ -65,9 +68,9 @@ Open, each in [signoff/pending](signoff/pending) or below:
   power, IR and DRC; a whole run of the engine on the frozen RTL is still to
   be made. The sum over both levels stays within 2.4% at every placement
   (F1).
-- The engine's `levels` check needs a passing tile run on the same GDS and
-  RTL, and both levels' `record` check needs a recorded run
-  (`runs/signoff.csv`).
+- The engine's `levels` check needs its own whole run on the tile of T5, and
+  its `record` check a recorded engine run (`runs/signoff.csv` holds the
+  tile's figures only).
 - No testbench run makes a configuration access inside an open packet, so
   the rule that `STATUS.BUSY` covers an open packet is not exercised.
 - The testbench's runs take about 46 to 54 s together, over the 40 s aim.
