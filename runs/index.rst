@@ -19,7 +19,9 @@ a figure that the stage does not give. The commit column names the commit
 whose sources the run read, or the commit that followed when the sources
 were not yet committed. T1 and E1 read the sources of commit fff10cb and
 5be2f09, T2 to T4 those of fff10cb, and E2 the RTL of 8674219 with the flow
-of dd80743. T5 read the sources of 60bf0b3, the frozen RTL. E3 is the rebuild on the RTL of 02c9090 with the grid of
+of dd80743. T5 read the sources of 60bf0b3, the frozen RTL. The project's own checks
+ran as F1 (tile of T4, engine before E2) and F2 (tile of T5, engine of E3,
+flat timing, IR maps and targets only). E3 is the rebuild on the RTL of 02c9090 with the grid of
 98d95bc, judged only by a partial sign-off of power, IR and DRC with the
 setup and hold of its own final stage.
 

@@ -22,8 +22,9 @@ The figures come from the runs named in the last column, which
 the frozen RTL of commit 60bf0b3, which gave SIGNOFF PASS. E2 is the engine's
 last whole sign-off, on the RTL of commit 8674219 with the flow of commit
 dd80743, and E3 the engine rebuilt on the frozen RTL with the grid of commit
-98d95bc, judged by a partial run. F1 is the project's own checks
-(`make own-checks`) on the tile of T4 and the engine before E2. B1 is the
+98d95bc, judged by a partial run. F2 is the project's own checks (`make own-checks`) on
+the tile of T5 and the engine of E3; its scan shift and reset-state checks
+were last run as F1, on the tile of T4 and the engine before E2. B1 is the
 function check of both levels in continuous integration at commit 60bf0b3.
 
 | Target | Limit | Measured | Run |
@@ -31,19 +32,19 @@ function check of both levels in continuous integration at commit 60bf0b3.
 | Core clock at SS, tile | 1.0 ns | setup slack +29.4 ps | T5 |
 | Core clock at SS, engine | 1.0 ns | setup slack +67.3 ps | E2 |
 | Hold at SS and FF, tile / engine | 0 ps, 8 ps uncertainty | +9.7 ps / +11.4 ps at FF | T5, E2 |
-| Flat timing over both levels | 0 ps | setup +27.4 ps at SS, hold +9.7 ps at FF | F1 |
-| Skew over all registers of both levels | 100 ps | 66.4 ps at SS, 39.3 ps at FF | F1 |
+| Flat timing over both levels | 0 ps | setup +28.9 ps at SS, hold +9.7 ps at FF | F2 |
+| Skew over all registers of both levels | 100 ps | 50.3 ps at SS, 46.0 ps at FF | F2 |
 | Stream in and out, match out, APB budgets | 400 ps, 550 ps, 5 ns | met (sdc and slack checks pass) | E2 |
 | Throughput | 0.995 byte/cycle | 1.000 | B1 |
 | Match latency from byte issue | 12 cycles | 9 (testbench figure 10, counted from the beat's acceptance) | B1 |
-| Tile utilization | 52% | 51.8% outline, 57.8% routed | F1 |
-| Channels between tiles | 10 um | 9.98 um | F1 |
-| SLVT share | 28% | 0% (LVT 3.7% in the tile, 26.0% at the top) | F1 |
-| Routing layers | tile M1-M6, top M1-M7, M8-M9 supply | met | T5, E2, F1 |
+| Tile utilization | 52% | 51.8% outline, 57.8% routed | F2 |
+| Channels between tiles | 10 um | 9.98 um | F2 |
+| SLVT share | 28% | 0% (LVT 3.7% in the tile, 22.2% at the top) | F2 |
+| Routing layers | tile M1-M6, top M1-M7, M8-M9 supply | met | T5, E2, F2 |
 | Tile IR drop, own share | 0.8% | 0.23% (1.62 mV) | T5 |
 | Engine IR drop, own share | 1.6% | 1.92% on VSS (13.5 mV); 1.38% after the grid change | E2; E3 (partial run) |
-| IR drop per placement, both levels | 2.4% at virus power (3% at 1.25x) | 1.29% worst (tile 1, VSS) | F1 |
-| SRAM power as counted | at least 2.0 mW | 2.82 to 2.86 mW | F1 |
+| IR drop per placement, both levels | 2.4% at virus power (3% at 1.25x) | 1.05% worst (tile 3, VSS) | F2 |
+| SRAM power as counted | at least 2.0 mW | 2.82 to 2.85 mW | F2 |
 | Tile cells, first synthesis | 26,000 (estimate) | 25,316 logic cells at 252 states | T1 |
 | Top cells, first synthesis | 14,000 (estimate) | about 7,900 logic cells | E1 |
 | Scan chains | 2,200 flops | 2,190 (tile pairs), 1,151 (top clk), 95 (pclk) | F1 |
@@ -67,7 +68,7 @@ Open, each in [signoff/pending](signoff/pending) or below:
   spine. A thicker M8 mesh gave 1.38% (E3), but only in a partial run of
   power, IR and DRC; a whole run of the engine on the frozen RTL is still to
   be made. The sum over both levels stays within 2.4% at every placement
-  (F1).
+  (1.05% at worst, F2).
 - The engine's `levels` check needs its own whole run on the tile of T5, and
   its `record` check a recorded engine run (`runs/signoff.csv` holds the
   tile's figures only).
