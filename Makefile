@@ -32,6 +32,9 @@ export DONT_USE_CELLS := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7* *x
 SYNTH_DONT_USE        := $(DONT_USE_CELLS) SDF*
 
 include tools/tools.mk
+
+# Layout pictures of a stage's DEF, drawn by OpenROAD's viewer
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/picture.tcl
 include flow/tile/tile.mk
 
 # ---------------------------------------------------------------------------
@@ -212,10 +215,9 @@ tile-signoff-early: $(TILE_PLACED).odb
 	signoff run signoff/$(TILE).toml --early $(TILE_PLACED).def
 
 # Picture of the placed tile, supply wires hidden
-$(TILE_DIR)/$(TILE).png: $(TILE_PLACED).odb flow/engine/picture.tcl
+$(TILE_DIR)/$(TILE).png: $(TILE_PLACED).odb flow/picture.tcl
 	DEF_IN=$(TILE_PLACED).def IMAGE_OUT=$@ CELL_LEFS="$(TILE_LEFS)" MACRO_LEFS= \
-	PICTURE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash -threads 4 flow/engine/picture.tcl > $(TILE_DIR)/picture.log 2>&1
+	PICTURE_HIDE="Nets/Power Nets/Ground" $(PICTURE) > $(TILE_DIR)/picture.log 2>&1
 
 tile-clean:
 	rm -rf $(TILE_DIR)
@@ -273,16 +275,15 @@ ci-early: tile-place tile-views engine-synth
 # ---------------------------------------------------------------------------
 # The pictures of both routed levels are generated here and committed
 # with these rules.
-doc/images/nfa_engine.png: $(ENGINE_DIR)/10_final.odb $(ENGINE_FLOW)/picture.tcl
+doc/images/nfa_engine.png: $(ENGINE_DIR)/10_final.odb flow/picture.tcl
 	mkdir -p $(dir $@)
 	DEF_IN=$(ENGINE_DIR)/10_final.def IMAGE_OUT=$(abspath $@) PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=0.6 \
 	    $(ENGINE_PICTURE) > $(ENGINE_DIR)/readme_picture.log 2>&1
 
-doc/images/nfa_tile.png: $(TILE_FINAL).odb flow/engine/picture.tcl
+doc/images/nfa_tile.png: $(TILE_FINAL).odb flow/picture.tcl
 	mkdir -p $(dir $@)
 	DEF_IN=$(TILE_FINAL).def IMAGE_OUT=$(abspath $@) CELL_LEFS="$(TILE_LEFS)" MACRO_LEFS= \
-	PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash -threads 4 flow/engine/picture.tcl > $(TILE_DIR)/readme_picture.log 2>&1
+	PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=0.2 $(PICTURE) > $(TILE_DIR)/readme_picture.log 2>&1
 
 readme-picture: doc/images/nfa_engine.png doc/images/nfa_tile.png
 

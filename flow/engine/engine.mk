@@ -215,14 +215,13 @@ engine-bumps: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_FLOW)/bumps.tcl
 engine-picture: $(ENGINE_DIR)/6_detail_place.png $(ENGINE_DIR)/3_grid.png
 
 ENGINE_PICTURE = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(ENGINE_LEFS)" \
-                 MACRO_LEFS="$(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))" \
-                 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 $(ENGINE_FLOW)/picture.tcl
+                 MACRO_LEFS="$(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))" $(PICTURE)
 
-$(ENGINE_DIR)/6_detail_place.png: $(ENGINE_DIR)/6_detail_place.odb $(ENGINE_FLOW)/picture.tcl
+$(ENGINE_DIR)/6_detail_place.png: $(ENGINE_DIR)/6_detail_place.odb flow/picture.tcl
 	DEF_IN=$(ENGINE_DIR)/6_detail_place.def IMAGE_OUT=$@ PICTURE_HIDE="Nets/Power Nets/Ground" \
 	    $(ENGINE_PICTURE) > $(ENGINE_DIR)/6_detail_place.picture.log 2>&1
 
-$(ENGINE_DIR)/3_grid.png: $(ENGINE_DIR)/3_grid.odb $(ENGINE_FLOW)/picture.tcl
+$(ENGINE_DIR)/3_grid.png: $(ENGINE_DIR)/3_grid.odb flow/picture.tcl
 	DEF_IN=$(ENGINE_DIR)/3_grid.def IMAGE_OUT=$@ \
 	    PICTURE_HIDE="Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7" \
 	    $(ENGINE_PICTURE) > $(ENGINE_DIR)/3_grid.picture.log 2>&1
