@@ -118,7 +118,7 @@ Bits     Field        Content
 =======  ===========  ===================================================================
 [15:0]   offset       position of the byte in its packet, 0 for the first, modulo 65,536
 [31:16]  tag          packet sequence number, 0 for the first packet after a core reset
-[40:32]  state        accepting state within the tile, 0 to 251
+[40:32]  state        accepting state within the tile, 0 to 261
 [43:41]  tile         tile number, 0 to 7
 [63:44]  reserved     0
 =======  ===========  ===================================================================
