@@ -190,7 +190,7 @@ $(ENGINE_DIR)/5_scan_stitch.odb:  $(ENGINE_DIR)/4_global_place.odb $(ENGINE_FLOW
 $(ENGINE_DIR)/6_detail_place.odb: $(ENGINE_DIR)/5_scan_stitch.odb  $(ENGINE_FLOW)/detail_place.tcl $(ENGINE_LOAD)
 
 $(ENGINE_DIR)/7_cts.odb:          $(ENGINE_DIR)/6_detail_place.odb $(ENGINE_FLOW)/cts.tcl          $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl
-$(ENGINE_DIR)/8_global_route.odb: $(ENGINE_DIR)/7_cts.odb          $(ENGINE_FLOW)/global_route.tcl $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl
+$(ENGINE_DIR)/8_global_route.odb: $(ENGINE_DIR)/7_cts.odb          $(ENGINE_FLOW)/global_route.tcl $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl $(ENGINE_FLOW)/channel_straps.tcl
 $(ENGINE_DIR)/9_detail_route.odb: $(ENGINE_DIR)/8_global_route.odb $(ENGINE_FLOW)/detail_route.tcl $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl
 $(ENGINE_DIR)/9_eco.odb:          $(ENGINE_DIR)/9_detail_route.odb $(ENGINE_FLOW)/eco_hold.tcl     $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl
 $(ENGINE_DIR)/10_final.odb:       $(ENGINE_DIR)/9_eco.odb          $(ENGINE_FLOW)/final.tcl        $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl

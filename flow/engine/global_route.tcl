@@ -13,6 +13,11 @@ set_routing_layers \
     -clock  $::env(ENGINE_MIN_CLOCK_LAYER)-$::env(ENGINE_MAX_ROUTING_LAYER)
 
 # ---------------------------------------------------------------------------
+# Channel straps
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] channel_straps.tcl]
+
+# ---------------------------------------------------------------------------
 # Global routes
 # ---------------------------------------------------------------------------
 set_global_routing_layer_adjustment \
