@@ -50,6 +50,8 @@ E3   1.38%  0.96%  hold buffer, west spine        +58.3          +12.8         \
 E4   1.02%  0.84%  \-                             +15.4          +11.7         \-
 R3   1.51%  1.07%  clock leaf, west spine         +68.3          +7.4          92.2
 R4   1.36%  1.07%  clock buffer, corner block     +68.3          +7.4          92.2
+I4   1.05%  0.87%  \-                             +10.9          +9.4          105.7
+I5   1.06%  0.85%  \-                             +39.7          +4.8          91.8
 ===  =====  =====  =============================  =============  ============  ============
 
 E4 was a partial run of power and IR, and its slacks are those of the
@@ -116,7 +118,39 @@ of the arrivals moved only from 65.3 to 62.8 ps. It costs timing, which the
 aim rules out, and was not taken; its drop came from a partial run and is
 not valid. No clock buffer of the release layout was moved, sized or split
 for IR. A split or a move of ``clkbuf_8_1_0_clk`` alone, with the skew
-between register pairs at 92.2 ps against 100 ps at SS, is left open.
+between register pairs at 92.2 ps against 100 ps at SS, was not tried.
+
+R4 to I5, channel straps. The drop at each clock buffer of R4 was compared
+with the median drop of the nodes within 4 um of it. The large buffers in
+the channels beside the SRAMs stood about 3 mV above their surroundings
+(``clkbuf_8_1_0_clk`` 9.54 against 6.62 mV, ``clkbuf_leaf_34_clk`` 9.23
+against 5.87 mV), while the mesh above them was no worse than elsewhere.
+The channels between the corner block's SRAMs and the spine's rows beside
+the SRAM column are about 6.6 um wide, and with the M5 pitch of 5.4 um only
+one strap pair falls in each. ``clkbuf_8_1_0_clk`` lay at the channel's
+east end, 2.7 um from that pair, and ``clkbuf_leaf_34_clk`` 4 um from the
+next one, so their current ran along the thin M1 and M2 rails. A second
+set of M5 pairs at half the pitch was laid west of the inside corner,
+leaving out any pair whose via pads at the south edge would touch a port.
+
+I4 laid the pairs with the grid, before placement. The pins stayed where
+they were, but the placement and the clock tree moved. The drop fell to
+1.05% on VSS and 0.87% on VDD, while the engine's setup fell to +10.9 ps,
+the flat timing of both levels missed setup by 4.1 ps (``m_axis_tready``
+to ``u_queue.count[3]``, through two hold cells of the ECO) and the skew
+between register pairs rose to 105.7 ps. It was not taken.
+
+I5 lays the same pairs at the start of the global route stage, after the
+clock tree (``flow/engine/channel_straps.tcl``, commit 10ef08b), so the
+placement and the tree are those of R4 and only routing sees the straps.
+Global routing left one horizontal gcell one track over its capacity, as
+in R4, and detailed routing ended with no violation. The drop fell to 1.06% on VSS (7.42 mV) and 0.85% on VDD
+(5.93 mV), both below the aim. The flat setup of both levels stayed at
++29.3 ps (inside the tile) and the skew at 91.8 ps. The engine's own
+setup fell from +68.3 to +39.7 ps, on the class read path from tile 7's
+class register to ``u_registers.response_rdata[20]``, and its hold from
++7.4 to +4.8 ps at FF. No check that holds timing moved below its limit,
+so the change was taken.
 
 3 Inside corner
 ===============

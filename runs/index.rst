@@ -26,7 +26,11 @@ the partial run of power and IR that judged the spine strap before R4; it
 left the tiles' power out, and its drops (1.20% VSS, 1.02% VDD) are not
 valid. I3 is the trial of a clock tree without BUFx24 below its root, on
 the sources of 0c9168e, judged by the layout flow's final stage and
-rejected on setup.
+rejected on setup. I4 and I5 are whole sign-off runs of the engine, on the
+tile of R4, with M5 straps added over the SRAM channels before placement
+(I4, rejected on flat setup and skew) and after the clock tree (I5, taken).
+Their sign-off failed only the recorded figures, since they ran without
+``--record``.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -50,6 +54,8 @@ R4      nfa_tile    sign-off PASS    0c9168e   +29.5     0         +11.1     0  
 R4      nfa_engine  sign-off PASS    0c9168e   +68.3     0         +7.4      0      2,292.0    `release`_
 I2      nfa_engine  power, IR        0c9168e   \-        \-        \-        \-     \-         `i1-ir`_
 I3      nfa_engine  final stage      0c9168e   +16.0     0         +15.1     \-     2,351.1    `i1-ir`_
+I4      nfa_engine  sign-off         34b229e   +10.9     0         +9.4      0      2,327.8    `i1-ir`_
+I5      nfa_engine  sign-off         10ef08b   +39.7     0         +4.8      0      2,288.5    `i1-ir`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst
