@@ -1020,7 +1020,14 @@ straps there are at half their pitch for 80 um on either side of it. A
 second set of M8 pairs runs over the whole L, 12 um after the first. The
 west spine, with its SRAMs and clock leaves, has an M9 pair of its own at
 8.2 and 12.2 um from the west edge; its VSS strap lies under the first bump
-column's pads, which feed it directly.
+column's pads, which feed it directly. West of the inside corner, the rows of
+the spine and of the corner block stand in channels about 6.6 um wide beside
+the SRAMs, where the M5 pitch of 5.4 um leaves one strap pair per channel. A
+second set of M5 pairs halves the pitch there to 2.7 um, leaving out a pair
+whose via pads would touch a port on the south edge. The large clock buffers
+in these channels had drawn their current along up to 4 um of M1 and M2
+rail. The pairs are laid after the clock tree, before global routing, so
+that they change only the routing.
 
 The results are listed below. The drop per placement is the project's own
 check (``check-ir-maps``).
