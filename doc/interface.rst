@@ -153,6 +153,16 @@ Counted from the edge at which the beat is taken, one edge before the issue
 of its first byte, the same event leaves after 10 edges, which is the figure
 ``bench_match_latency_cycles`` of the testbench.
 
+Each event has a due cycle, and the events of one tile are due one per cycle.
+The first event of a byte in a tile is due after the ninth edge after the
+byte's issue, or one cycle after the tile's previous event is due if that is
+later, and each further event of the byte in that tile is due one cycle after
+the one before it. While ``m_axis_tready`` is held at 1 and the halt
+(``STATUS.HALT``) is not asserted, ``m_axis_tvalid`` is 1 in every cycle in
+which more events are due than have been taken. The event buffers, the merge
+and the match queue therefore leave no cycle of the match stream unused while
+an event is due.
+
 -----------------
 Clocks and resets
 -----------------

@@ -439,6 +439,16 @@ distance is counted here before it is added. The limit binds the first event
 of a byte when nothing is queued ahead of it. The output carries one event per
 cycle, so the k-th event of one byte follows the first by at least k-1 cycles.
 
+The match stream is also work-conserving, as stated in the Snaefell-NFA
+Interface, section 4.3. The event register's load rule (section 2.5) is what
+keeps a tile's next byte from losing a cycle when it reaches an empty event
+register behind a full spine buffer. The testbench checks the rule at the
+ports while the host has been ready throughout. The halt cannot be seen there,
+so a byte that reaches a tile whose earlier events have not all been taken by
+the ninth edge after the byte's issue counts as a possible halt. Later bytes
+are then not judged until no event has been pending and no beat has been
+accepted for 16 cycles, which empties the converter's two beats.
+
 -----------------------
 Clocks, resets and test
 -----------------------

@@ -169,6 +169,7 @@ module nfa_engine_tb;
     match_event_t match;
     int           serial;
     bit           optional;
+    longint       due;
   } expected_t;
 
   typedef struct {
@@ -206,6 +207,20 @@ module nfa_engine_tb;
   // bytes whose class word is known in every SRAM
   bit           class_known [256];
 
+  // work conservation of the match stream
+  typedef struct {
+    int     tile;
+    int     serial;
+    longint deadline;
+  } flow_watch_t;
+
+  bit           flow_armed;
+  int           flow_frontier;
+  int           flow_quiet;
+  int           flow_checks;
+  longint       tile_due [TILES];
+  flow_watch_t  flow_watches [$];
+
   // ENABLE at a packet boundary
   bit           disable_barrier;
   int           packets_started;
@@ -241,11 +256,16 @@ module nfa_engine_tb;
     for (int t = 0; t < TILES; t++)
       for (int i = 0; i < expected[t].size(); i++)
         expected[t][i].optional = 1'b1;
+    flow_armed = 1'b0;
+    flow_quiet = 0;
   end
 
   always @(posedge rst_n) begin
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
       expected[t].delete();
+      tile_due[t] = 0;
+    end
+    flow_watches.delete();
     byte_records.delete();
     pending_events       = 0;
     next_sop             = 1'b1;
@@ -372,8 +392,13 @@ module nfa_engine_tb;
         record.first_cycle  = -1;
         record.tiles_waiting = '0;
         for (int t = 0; t < TILES; t++) begin
-          for (int k = 0; k < model.byte_events[t].size(); k++)
-            expected[t].push_back('{model.byte_events[t][k], byte_serial, 1'b0});
+          if (model.byte_events[t].size() > 0 && expected[t].size() > 0)
+            flow_watches.push_back('{t, byte_serial, issue + longint'(FIRST_EVENT_EDGES)});
+          for (int k = 0; k < model.byte_events[t].size(); k++) begin
+            tile_due[t] = (k == 0 && tile_due[t] < issue + longint'(FIRST_EVENT_EDGES)) ?
+                          issue + longint'(FIRST_EVENT_EDGES) + 1 : tile_due[t] + 1;
+            expected[t].push_back('{model.byte_events[t][k], byte_serial, 1'b0, tile_due[t]});
+          end
           record.total += model.byte_events[t].size();
           record.tiles_waiting[t] = model.byte_events[t].size() > 0;
         end
@@ -470,6 +495,57 @@ module nfa_engine_tb;
     end
   endfunction
 
+  // -------------------------------------------------------------------------
+  // Work conservation
+  // -------------------------------------------------------------------------
+  // The halt is not seen at the ports. A byte that reaches a tile before the
+  // tile's earlier events have left may wait in the snapshot queue and halt
+  // the stream, so bytes after it are judged only once the stream has been
+  // quiet long enough to empty the converter.
+  localparam int FLOW_QUIET_CYCLES = 16;
+  localparam int FLOW_ALL          = 32'h7FFF_FFFF;
+
+  function automatic void flow_check();
+    bit due;
+    if (!flow_armed || m_axis_tready !== 1'b1)
+      return;
+    due = 1'b0;
+    for (int t = 0; t < TILES; t++) begin
+      if (expected[t].size() > 0 && expected[t][0].serial < flow_frontier &&
+          expected[t][0].due <= cycle && !due) begin
+        due = 1'b1;
+        flow_checks++;
+        if (m_axis_tvalid !== 1'b1)
+          fail($sformatf("m_axis_tvalid low with tile %0d's event due for %0d cycles: %s", t,
+                         cycle - expected[t][0].due + 1, event_text(expected[t][0].match)));
+      end
+    end
+  endfunction
+
+  function automatic void flow_resolve();
+    flow_watch_t watch;
+    while (flow_watches.size() > 0 && flow_watches[0].deadline <= cycle) begin
+      watch = flow_watches.pop_front();
+      if (expected[watch.tile].size() > 0 && expected[watch.tile][0].serial < watch.serial &&
+          watch.serial + 1 < flow_frontier)
+        flow_frontier = watch.serial + 1;
+    end
+  endfunction
+
+  function automatic void flow_arm(bit beat_taken);
+    if (!rst_n || core_in_reset || m_axis_tready !== 1'b1) begin
+      flow_armed = 1'b0;
+      flow_quiet = 0;
+    end else if (beat_taken || pending_events > 0) begin
+      flow_quiet = 0;
+    end else if (flow_quiet < FLOW_QUIET_CYCLES) begin
+      flow_quiet++;
+    end else begin
+      flow_armed    = 1'b1;
+      flow_frontier = FLOW_ALL;
+    end
+  endfunction
+
   // a held event stays as it is until the host takes it
   logic        held_valid;
   logic [63:0] held_data;
@@ -484,6 +560,7 @@ module nfa_engine_tb;
   end
 
   always @(posedge clk) begin : stream_monitor
+    bit beat_taken;
     if (core_judge) begin
       if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid))
         fail($sformatf("unknown stream control: tready %b tvalid %b", s_axis_tready, m_axis_tvalid));
@@ -494,17 +571,21 @@ module nfa_engine_tb;
       if (core_in_reset && m_axis_tvalid === 1'b1)
         fail("m_axis_tvalid high while the core is in reset");
 
+      flow_check();
       if (m_axis_tvalid === 1'b1 && m_axis_tready && !core_in_reset)
         take_event(m_axis_tdata, m_axis_tlast);
 
       // beats taken during a reset belong to the cut packet
-      if (s_axis_tvalid && s_axis_tready === 1'b1 && rst_n) begin
+      beat_taken = s_axis_tvalid && s_axis_tready === 1'b1 && rst_n;
+      if (beat_taken) begin
         beat_t beat;
         beat.data = s_axis_tdata;
         beat.keep = s_axis_tkeep;
         beat.last = s_axis_tlast;
         take_beat(beat);
       end
+      flow_resolve();
+      flow_arm(beat_taken);
     end
   end
 
@@ -2153,6 +2234,12 @@ module nfa_engine_tb;
     core_reset_fall      = 0;
     core_reset_rise      = 0;
     held_valid           = 1'b0;
+    flow_armed           = 1'b0;
+    flow_frontier        = FLOW_ALL;
+    flow_quiet           = 0;
+    flow_checks          = 0;
+    for (int t = 0; t < TILES; t++)
+      tile_due[t] = 0;
     forget_classes();
 
     // quiet inputs
@@ -2212,7 +2299,7 @@ module nfa_engine_tb;
         fail($sformatf("%0d events of tile %0d never arrived, first %s",
                        expected[t].size(), t, event_text(expected[t][0].match)));
 
-    note($sformatf("%0d events, %0d cycles", events_received, cycle));
+    note($sformatf("%0d events, %0d cycles, %0d with an event due", events_received, cycle, flow_checks));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");

@@ -26,7 +26,8 @@ package nfa_tb_pkg;
   localparam int STATUS_BIST_DONE    = 3;
   localparam int STATUS_HALT         = 4;
 
-  localparam int LATENCY_LIMIT = 12;
+  localparam int LATENCY_LIMIT     = 12;
+  localparam int FIRST_EVENT_EDGES = 9;
 
   // Stuck bit of the SRAM model's fault; class 31 is ignored by the tiles,
   // so the fault is seen by BIST and by reads but never by matching.
