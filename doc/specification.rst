@@ -447,7 +447,9 @@ ports while the host has been ready throughout. The halt cannot be seen there,
 so a byte that reaches a tile whose earlier events have not all been taken by
 the ninth edge after the byte's issue counts as a possible halt. Later bytes
 are then not judged until no event has been pending and no beat has been
-accepted for 16 cycles, which empties the converter's two beats.
+accepted for 16 cycles, which empties the converter's two beats. The directed
+run sends a burst to tiles 0 and 1 and, 40 bytes later, one to tile 0 alone,
+timed so that the second burst meets exactly that case.
 
 -----------------------
 Clocks, resets and test

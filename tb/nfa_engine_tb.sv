@@ -909,6 +909,12 @@ module nfa_engine_tb;
   localparam int C_S = 8, C_H = 9, C_DASH = 10, C_K = 11, C_L = 12, C_M = 13, C_N = 14;
   localparam int C_0 = 15, C_1 = 16, C_2 = 17, C_3 = 18, C_Q = 19;
 
+  // bursts on the unused classes
+  localparam logic [7:0] BURST_BOTH      = 8'hF0;
+  localparam logic [7:0] BURST_ALONE     = 8'hF1;
+  localparam logic [7:0] BURST_GAP       = 8'hF2;
+  localparam int         BURST_GAP_BYTES = 40;
+
   // link decode: tiles and their link pairs {into 245, into 253}
   localparam int LINK_DECODE_TILES [4]    = '{3, 0, 5, 4};
   localparam int LINK_DECODE_PAIRS [4][2] = '{'{0, 1}, '{2, 3}, '{5, 6}, '{7, 4}};
@@ -947,7 +953,8 @@ module nfa_engine_tb;
     end
 
     // States without a rule start on every byte and accept, but on classes
-    // 20 to 30, which no byte has, so a class bit stuck open shows as events.
+    // 20 to 30, which only the burst bytes have, so a class bit stuck open
+    // shows as events.
     for (int s = CHAIN_BITS; s < STATES - CHAIN_BITS; s++)
       rules.add_state(-1, s, state_word(20 + (s + 6) % 11, 0, 0, 1, 1));
 
@@ -1073,12 +1080,21 @@ module nfa_engine_tb;
     // tile 7: different class map for one byte
     rules.add_class(7, "q", 32'h0000_0001 | (32'h1 << C_ANY));
     rules.add_state(7, 30, state_word(C_A, 0, 0, 1, 1));
+
+    // bursts: 22 events in tile 0 and 19 in tile 1, or 21 in tile 0 alone
+    rules.add_class(0, BURST_BOTH, 32'h1 << 20);
+    rules.add_class(1, BURST_BOTH, 32'h1 << 25);
+    rules.add_class(0, BURST_ALONE, 32'h1 << 22);
+    rules.use_byte(BURST_BOTH);
+    rules.use_byte(BURST_ALONE);
+    rules.use_byte(BURST_GAP);
     return rules;
   endfunction
 
   task automatic run_directed();
-    rule_set rules;
-    string   texts [$];
+    rule_set      rules;
+    string        texts [$];
+    byte_string_t packet;
 
     texts = '{"abd", "acd", "abcd", "abbd", "ab", "d", "x12y", "x123y", "x1y", "x1234y", "xqqy",
               "xxzy", "xzxzzy", "GET /SSH-2.0", "SSH-2.0", "xSSH-", "abc", "xabc", "bb", "bbb",
@@ -1135,6 +1151,20 @@ module nfa_engine_tb;
     send_text("abd--x12y--acd--SSH---xzxzzy--k0--klmn0123--ab--bb--abc--x1234y--qy", 1'b1);
     drain();
     source_idle_percent = 0;
+
+    // Tile 0 shares the merge with tile 1 until its buffers fill. The gap is
+    // timed so that its next burst reaches it as the last event of the first
+    // moves on, while tile 1 runs dry and the match queue is nearly empty.
+    // The lone burst ahead of it leaves tile 1 first in the round robin.
+    packet = '{BURST_ALONE};
+    send_packet(packet, 1'b0);
+    drain();
+    packet = '{BURST_BOTH};
+    repeat (BURST_GAP_BYTES)
+      packet.push_back(BURST_GAP);
+    packet.push_back(BURST_ALONE);
+    send_packet(packet, 1'b0);
+    drain();
     note($sformatf("%0d events checked, %0d timed first events (max %0d cycles)",
                    events_received, latency_count, latency_max));
     if (latency_count == 0)
