@@ -137,8 +137,10 @@ to_ns    = "virus_end_ns"
 #        resets to zero with it, so the unit's source is inactive until the
 #        first update edge, which loads the count with 0; the counter is read
 #        only through repeat_hot & unit_taken, so the mutant is equivalent.
+# Caught since the testbench checks work conservation:
 #   108  a tile's work register drains only while the top's skid buffer is
 #        ready, not also while the tile's event register is empty; this
 #        delays that tile's later events by one cycle after the skid buffer
-#        was full. The bench checks each tile's events and their order, not
-#        their cycle under back-pressure, so no test catches it (open).
+#        was full. With the directed run's bursts in tiles 0 and 1 it leaves
+#        an idle cycle on m_axis while tile 0's next event is due, which the
+#        testbench's work-conservation check fails.
