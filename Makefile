@@ -291,7 +291,7 @@ readme-picture: doc/images/nfa_engine.png doc/images/nfa_tile.png
 
 # Short excerpts of a release run's reports, committed under runs/excerpts
 # after make signoff and make handoff.
-RELEASE_RUN ?= R4
+RELEASE_RUN ?= R5
 
 .PHONY: release-excerpts
 release-excerpts:

@@ -75,7 +75,8 @@ from 2,581 to 1,092 with these changes (13,891 cells in all), with hold at
 FF +10.0 ps and setup at SS +32.7 ps by the flow's own extraction. The
 release run R1 found hold at FF -3.1 ps on the sign-off's extraction, which
 the hold ECO of commit 5f24a85 mends on the routed layout (26 cells); the
-release run R4 signs off the result with hold +7.4 ps at FF.
+release run R4 signs off the result with hold +7.4 ps at FF, and R5 with
++4.8 ps.
 
 3 Not done
 ==========

@@ -33,7 +33,11 @@ tile    VDD   0.19% (1.32 mV)  ``clkbuf_leaf_0_clk``, BUFx12f                   
 
 The engine's twenty worst nodes all lie under one clock buffer of the top's
 tree, and the tile's under its clock root and one clock leaf. Places are in
-each level's own frame.
+each level's own frame. In R5, after the channel straps of section 2, the
+engine's worst VSS node is the spine's clock leaf ``clkbuf_leaf_34_clk``
+(1.06%, 7.42 mV at 12.5, 182.5 um) and its worst VDD node the supply pin of
+SRAM 6 (0.85%, 5.93 mV); ``clkbuf_8_1_0_clk`` drops 6.99 mV on VSS and
+4.78 mV on VDD. The tile's nodes are those of R4.
 
 2 Hot spots, causes and fixes
 =============================
@@ -50,8 +54,9 @@ E3   1.38%  0.96%  hold buffer, west spine        +58.3          +12.8         \
 E4   1.02%  0.84%  \-                             +15.4          +11.7         \-
 R3   1.51%  1.07%  clock leaf, west spine         +68.3          +7.4          92.2
 R4   1.36%  1.07%  clock buffer, corner block     +68.3          +7.4          92.2
-I4   1.05%  0.87%  \-                             +10.9          +9.4          105.7
-I5   1.06%  0.85%  \-                             +39.7          +4.8          91.8
+I4   1.05%  0.87%  not kept                       +10.9          +9.4          105.7
+I5   1.06%  0.85%  clock leaf, west spine         +39.7          +4.8          91.8
+R5   1.06%  0.85%  clock leaf, west spine         +39.7          +4.8          91.8
 ===  =====  =====  =============================  =============  ============  ============
 
 E4 was a partial run of power and IR, and its slacks are those of the
@@ -150,7 +155,8 @@ in R4, and detailed routing ended with no violation. The drop fell to 1.06% on V
 setup fell from +68.3 to +39.7 ps, on the class read path from tile 7's
 class register to ``u_registers.response_rdata[20]``, and its hold from
 +7.4 to +4.8 ps at FF. No check that holds timing moved below its limit,
-so the change was taken.
+so the change was taken. R5, the release run on commit c456f39, gave the
+same layout and figures as I5.
 
 3 Inside corner
 ===============
@@ -159,31 +165,34 @@ The inside corner is where the west leg meets the south leg, between tile 3
 (last of the west leg) and tile 4 (first of the south leg), with the longest
 chain hop between them. Its figures are listed below.
 
-========================================  ===============  ===============
-Figure                                    R3               R4
-========================================  ===============  ===============
-Tile 3 placement, both levels added, VSS  1.04%            0.98%
-Tile 3 placement, both levels added, VDD  0.60%            0.60%
-Tile 4 placement, both levels added, VSS  0.97%            0.97%
-Tile 4 placement, both levels added, VDD  0.53%            0.53%
-Engine drop along tile 3's pins, VSS      1.74 to 6.17 mV  1.62 to 5.71 mV
-Engine drop along tile 4's pins, VSS      1.99 to 5.70 mV  1.99 to 5.68 mV
-Corner block clock buffer, VSS            9.64 mV (1.38%)  9.54 mV (1.36%)
-Chain hop tile 3 to tile 4, setup at SS   +361.6 ps        +361.6 ps
-========================================  ===============  ===============
+========================================  ===============  ===============  ===============
+Figure                                    R3               R4               R5
+========================================  ===============  ===============  ===============
+Tile 3 placement, both levels added, VSS  1.04%            0.98%            0.97%
+Tile 3 placement, both levels added, VDD  0.60%            0.60%            0.60%
+Tile 4 placement, both levels added, VSS  0.97%            0.97%            0.97%
+Tile 4 placement, both levels added, VDD  0.53%            0.53%            0.53%
+Engine drop along tile 3's pins, VSS      1.74 to 6.17 mV  1.62 to 5.71 mV  1.62 to 5.69 mV
+Engine drop along tile 4's pins, VSS      1.99 to 5.70 mV  1.99 to 5.68 mV  1.98 to 5.67 mV
+Corner block clock buffer, VSS            9.64 mV (1.38%)  9.54 mV (1.36%)  6.99 mV (1.00%)
+Chain hop tile 3 to tile 4, setup at SS   +361.6 ps        +361.6 ps        +360.0 ps
+========================================  ===============  ===============  ===============
 
 4 Result against the aims
 =========================
 
 The drop of each level against its share and the aim 20% below it, and the
-worst placement against 2.4%, in R4:
+worst placement against 2.4%, in R4 and R5:
 
-============================  =====  =====  ===================
-Figure                        Share  Aim    R4
-============================  =====  =====  ===================
-Tile, VSS                     0.8%   0.64%  0.27%
-Tile, VDD                     0.8%   0.64%  0.19%
-Engine, VSS                   1.6%   1.28%  1.36%, aim missed
-Engine, VDD                   1.6%   1.28%  1.07%
-Worst placement, both levels  2.4%   \-     1.03% (tile 6, VSS)
-============================  =====  =====  ===================
+============================  =====  =====  ===================  ===================
+Figure                        Share  Aim    R4                   R5
+============================  =====  =====  ===================  ===================
+Tile, VSS                     0.8%   0.64%  0.27%                0.27%
+Tile, VDD                     0.8%   0.64%  0.19%                0.19%
+Engine, VSS                   1.6%   1.28%  1.36%, aim missed    1.06%
+Engine, VDD                   1.6%   1.28%  1.07%                0.85%
+Worst placement, both levels  2.4%   \-     1.03% (tile 6, VSS)  1.03% (tile 6, VSS)
+============================  =====  =====  ===================  ===================
+
+In R5 every aim is met, and the engine's VSS drop is 0.22 points below its
+aim.

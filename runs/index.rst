@@ -20,8 +20,9 @@ that followed when the sources were not yet committed. E2 read the RTL of
 project's own checks ran as F1 (tile of T4, engine before E2), F2 (tile of
 T5, engine of E3) and with each release run from R3 on. E3 and E4 were
 judged by partial sign-off runs, with the setup and hold of the sign-off's
-extraction. R1 to R4 are release runs: a clean ``make signoff`` of both
-levels with recorded figures. R4 is the release run of release 1.0. I2 is
+extraction. R1 to R5 are release runs: a clean ``make signoff`` of both
+levels with recorded figures. R4 is the release run of release 1.0, and R5
+that of release 1.1. I2 is
 the partial run of power and IR that judged the spine strap before R4; it
 left the tiles' power out, and its drops (1.20% VSS, 1.02% VDD) are not
 valid. I3 is the trial of a clock tree without BUFx24 below its root, on
@@ -56,6 +57,8 @@ I2      nfa_engine  power, IR        0c9168e   \-        \-        \-        \- 
 I3      nfa_engine  final stage      0c9168e   +16.0     0         +15.1     \-     2,351.1    `i1-ir`_
 I4      nfa_engine  sign-off         34b229e   +10.9     0         +9.4      0      2,327.8    `i1-ir`_
 I5      nfa_engine  sign-off         10ef08b   +39.7     0         +4.8      0      2,288.5    `i1-ir`_
+R5      nfa_tile    sign-off PASS    c456f39   +29.5     0         +11.1     0      4,404.9    `release`_
+R5      nfa_engine  sign-off PASS    c456f39   +39.7     0         +4.8      0      2,288.5    `release`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst

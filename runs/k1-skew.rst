@@ -88,3 +88,6 @@ queue's count, whose budget counts from the mean arrival of all registers
 of both levels. On the sign-off's extraction, the release run R4 gives
 92.0 ps for setup and 92.2 ps for hold at SS, 59.3 and 59.8 ps at FF, with
 flat setup +29.3 ps at SS and hold +9.6 ps at FF (``check-flat-timing``).
+R5, with the same tree and the channel straps of record I1, gives 89.2 and
+91.8 ps at SS, 58.8 and 60.1 ps at FF, with flat setup +29.3 ps at SS and
+hold +4.8 ps at FF.

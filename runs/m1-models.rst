@@ -51,4 +51,6 @@ follow-link path to ``active[0]``, which the model does not see; the model's
 worst there is the path into an SRAM's address pin, which rests on the
 SRAM's typical-only view and is an estimate. The whole report is
 ``build/handoff/model_timing.rpt``, and its summary is in
-``runs/excerpts/model-timing.txt``.
+``runs/excerpts/model-timing.txt``, which now holds the release run R5. In
+R5 the largest difference on a boundary path is 2.2 ps, again on the chain
+hops at SS setup.

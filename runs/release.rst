@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   release.rst: release runs R1 to R4
+   release.rst: release runs R1 to R5
    ---------------------------------------------------------------------------
 
 ===========================
-R1 to R4: Release runs
+R1 to R5: Release runs
 ===========================
 
 A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
@@ -59,10 +59,10 @@ worst VSS node was a clock leaf in the west spine (10.6 mV, 1.51%), which
 led to the grid change of commit 0c9168e (record I1). Its other figures
 equal R4's except for the drop, as section 4 shows.
 
-4 R4, commit 0c9168e: the release run
-=====================================
+4 R4, commit 0c9168e: release 1.0
+=================================
 
-The release run was made from a clean clone of commit 0c9168e, beside a
+R4 was made from a clean clone of commit 0c9168e, beside a
 copy of the locked limits, into an empty build folder, with
 ``make -j2 signoff SIGNOFF_FLAGS=--record``, followed by ``make handoff``
 and ``make readme-picture``. It wrote ``runs/signoff.csv`` and the pictures
@@ -152,3 +152,64 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit 0c9168e, with an empty home, passed
 its three steps in 18 minutes while the release run used the same machine.
+
+5 R5, commit c456f39: release 1.1
+=================================
+
+R5 was made like R4, from a clean clone of commit c456f39 beside a copy of
+the locked limits, into an empty build folder, with
+``make -j2 signoff SIGNOFF_FLAGS=--record`` (59 minutes), then
+``make handoff``, ``make readme-picture`` and
+``make release-excerpts RELEASE_RUN=R5``. Against R4 it adds the M5 pairs
+over the SRAM channels, laid after the clock tree (record I1), and the
+testbench's check that the match stream is work-conserving, with a directed
+case that catches engine mutant 108. The tile's sources are unchanged, and
+its layout and figures equal R4's.
+
+.. code-block:: text
+
+   SIGNOFF PASS nfa_tile: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine: 29 passed; not applicable: frozen, antenna,
+         rebuilt, faults, record
+
+The figures of both levels are listed below.
+
+===============================  ================================  ========================================
+Figure                           nfa_tile                          nfa_engine
+===============================  ================================  ========================================
+Setup slack, SS                  +29.5 ps                          +39.7 ps
+Hold slack, FF                   +11.1 ps                          +4.8 ps
+Setup slack, TT and FF           +162.3 and +203.6 ps              +174.7 and +230.2 ps
+Outline                          127.872 x 62.640 um, 8,009.9 um2  L in 709.344 x 377.190 um, 267,557.5 um2
+Placed cells, cell area          28,699, 4,404.9 um2               13,772, 2,288.5 um2
+Logic cells at synthesis         25,985                            8,316
+Wire length                      239,827 um                        451,966 um
+Power at the virus, TT           8.59 mW                           96.1 mW with tiles and SRAMs
+IR drop, VSS                     0.27% (1.87 mV)                   1.06% (7.42 mV)
+IR drop, VDD                     0.19% (1.32 mV)                   0.85% (5.93 mV)
+Port register skew, SS           13.7 ps                           20.5 ps
+Router and DRC violations        0 and 0                           0 and 0
+Mutants, all and control         30 of 30, 20 of 20                29 of 30, 19 of 20
+Coverage, lines and branches     100%, 100%                        99.1%, 99.1%
+Bench run time in the simulator  52.1 s                            48.7 s
+===============================  ================================  ========================================
+
+The engine's worst setup path is the class read from tile 7's class
+register to ``u_registers.response_rdata[20]``, which the straps lengthen
+by routing detours (record I1). The tile's bench ran while the engine's
+layout flow used the same machine (``make -j2``), and no bench time of R5
+was taken on an idle machine.
+
+The gate simulation passed all 22 items, with the same virus figures as R4
+(1.000 byte and 1.000 match per cycle, latency 10 cycles, window 4,736.5 to
+24,725.5 ns) and the same BIST result.
+
+All own checks passed: flat setup +29.3 ps at SS and hold +4.8 ps at FF;
+skew between register pairs 91.8 ps at SS and 60.1 ps at FF (spread midway
+59.1 and 40.0 ps); chain hop from tile 3 to 4 +360.0 ps at SS; IR maps of
+the eight placements 1.03% at worst (tile 6, VSS, 7.18 mV), SRAM power 2.82
+to 2.85 mW; SLVT 0%, tile utilization 52.3% and 58.3%, channels 9.98 um, M8
+and M9 supply only; scan shift through all 24 chains, and control outputs
+known after reset. ``make handoff`` built every view, and the tile's models
+agree with flat timing within 2.2 ps on every path across the tile boundary.

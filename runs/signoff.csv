@@ -4,19 +4,19 @@ nfa_engine,bench_cycles,24782
 nfa_engine,bench_match_latency_cycles,10
 nfa_engine,bench_virus_end_ns,24725.5
 nfa_engine,bench_virus_start_ns,4736.5
-nfa_engine,cell_area_um2,2292.02
+nfa_engine,cell_area_um2,2288.54
 nfa_engine,core_area_um2,267557
 nfa_engine,die_area_um2,267557
 nfa_engine,excepted_endpoints,356
 nfa_engine,exceptions,22
-nfa_engine,hold_slack_ns,0.007382
+nfa_engine,hold_slack_ns,0.004824
 nfa_engine,max_delays_ns,1
 nfa_engine,period_ns,1
-nfa_engine,power_mw,96.1112
-nfa_engine,setup_slack_ns,0.068334
+nfa_engine,power_mw,96.1171
+nfa_engine,setup_slack_ns,0.039709
 nfa_engine,synth_cells,8343
 nfa_engine,timed_endpoints,16496
-nfa_engine,wire_length_um,451259
+nfa_engine,wire_length_um,451966
 nfa_tile,bench_bytes_per_cycle,1
 nfa_tile,bench_cycles,24782
 nfa_tile,bench_match_latency_cycles,10
