@@ -73,12 +73,12 @@ its cells. The chip's drop up to the bumps is not part of this budget. The
 figures of the release run are listed below, at the virus power and 0.7 V.
 
 ==================================  =====  ============================
-Rail and level                      Limit  Worst drop (release run R4)
+Rail and level                      Limit  Worst drop (release run R5)
 ==================================  =====  ============================
 Tile alone, VSS                     0.8%   0.27% (1.87 mV)
 Tile alone, VDD                     0.8%   0.19% (1.32 mV)
-Engine alone, VDD                   1.6%   1.07% (7.51 mV)
-Engine alone, VSS                   1.6%   1.36% (9.54 mV)
+Engine alone, VDD                   1.6%   0.85% (5.93 mV)
+Engine alone, VSS                   1.6%   1.06% (7.42 mV)
 Worst placement, both levels added  2.4%   1.03% (7.18 mV), tile 6, VSS
 ==================================  =====  ============================
 
@@ -115,8 +115,8 @@ models give them for other transitions.
 ========  ==============  ==============  ==============
 Clock     SS (ps)         TT (ps)         FF (ps)
 ========  ==============  ==============  ==============
-``clk``   415.9 to 498.2  322.6 to 385.1  268.6 to 321.4
-``pclk``  102.0 to 113.2  80.6 to 87.2    66.5 to 73.7
+``clk``   419.8 to 499.5  325.9 to 386.1  270.9 to 322.3
+``pclk``  101.1 to 111.8  79.6 to 86.1    65.7 to 73.0
 ========  ==============  ==============  ==============
 
 The resets may be asserted and released in any order and at any phase. A core
@@ -331,25 +331,25 @@ into ``build/handoff/model_timing.rpt``, one row for each mode, corner,
 check and group of paths, and fails where a path across a tile's boundary
 differs by more than 10 ps. The margin stays below the 15 ps of hold margin
 that the engine's repair keeps. Paths inside a tile are hidden by the model
-and are not compared. The worst slacks of the functional mode in the release run R4 are listed
+and are not compared. The worst slacks of the functional mode in the release run R5 are listed
 below; the shift mode gives the same hold figures. The largest difference
-is 2.6 ps. The record of the comparison is ``runs/m1-models.rst``.
+is 2.2 ps. The record of the comparison is ``runs/m1-models.rst``.
 
 ======  =====  ================  ==========  =========  ===============
 Corner  Check  Paths             Model (ps)  Flat (ps)  Difference (ps)
 ======  =====  ================  ==========  =========  ===============
-SS      setup  chain hops        +297.9      +300.5     -2.6
-SS      setup  into the tiles    +85.8       +85.2      +0.6
-SS      setup  out of the tiles  +82.9       +84.0      -1.1
-SS      hold   chain hops        +307.7      +308.1     -0.4
-SS      hold   into the tiles    +128.8      +129.7     -0.9
-SS      hold   out of the tiles  +75.7       +75.2      +0.5
-FF      setup  chain hops        +625.0      +625.7     -0.7
-FF      setup  into the tiles    +431.5      +431.2     +0.3
-FF      setup  out of the tiles  +369.7      +370.0     -0.3
-FF      hold   chain hops        +134.0      +134.7     -0.7
-FF      hold   into the tiles    +43.2       +43.5      -0.3
-FF      hold   out of the tiles  +21.9       +21.9      0.0
+SS      setup  chain hops        +299.3      +301.5     -2.2
+SS      setup  into the tiles    +82.0       +81.4      +0.6
+SS      setup  out of the tiles  +91.8       +92.9      -1.1
+SS      hold   chain hops        +308.7      +309.0     -0.3
+SS      hold   into the tiles    +130.7      +131.7     -1.0
+SS      hold   out of the tiles  +75.2       +74.2      +1.0
+FF      setup  chain hops        +624.4      +624.7     -0.3
+FF      setup  into the tiles    +418.9      +418.5     +0.4
+FF      setup  out of the tiles  +374.6      +374.9     -0.3
+FF      hold   chain hops        +134.4      +134.5     -0.1
+FF      hold   into the tiles    +44.0       +44.3      -0.3
+FF      hold   out of the tiles  +24.7       +24.7      0.0
 ======  =====  ================  ==========  =========  ===============
 
 -------------------------------

@@ -27,10 +27,13 @@ review finding or a failing test, and the change is recorded with it.
 Release
 ~~~~~~~
 
-Release 1.0 is the design and flow of commit 0c9168e. Both levels give
-SIGNOFF PASS in its release run R4, a whole sign-off of both levels from a
+Release 1.1 is the design and flow of commit c456f39. Both levels give
+SIGNOFF PASS in its release run R5, a whole sign-off of both levels from a
 clean checkout followed by the project's own checks and the hand-off views.
-Commits after it change only documents and run records.
+Commits after it change only documents, run records and the default run of
+the excerpt target. Against release 1.0 (commit 0c9168e, release run R4),
+release 1.1 adds M5 straps over the engine's SRAM channels and a testbench
+check that the match stream is work-conserving.
 
 Data flow
 ~~~~~~~~~
@@ -492,13 +495,13 @@ Tile port registers' mean insertion, SS     184.8 ps             sign-off of the
 Tile port registers' mean insertion, TT     134.9 ps             sign-off of the routed tile
 Tile port registers' mean insertion, FF     107.8 ps             sign-off of the routed tile
 Tile port register skew, SS                 13.7 ps (limit 50)   sign-off of the routed tile
-Skew between register pairs, SS             92.2 ps (limit 100)  flat timing of both levels
-Skew between register pairs, FF             59.8 ps (limit 100)  flat timing of both levels
-Arrival spread midway, SS, for information  65.6 ps              flat timing of both levels
-Arrival spread midway, FF, for information  43.6 ps              flat timing of both levels
+Skew between register pairs, SS             91.8 ps (limit 100)  flat timing of both levels
+Skew between register pairs, FF             60.1 ps (limit 100)  flat timing of both levels
+Arrival spread midway, SS, for information  59.1 ps              flat timing of both levels
+Arrival spread midway, FF, for information  40.0 ps              flat timing of both levels
 ==========================================  ===================  ===========================
 
-The figures are those of the release run R4.
+The figures are those of the release run R5.
 
 Resets
 ~~~~~~
@@ -905,8 +908,8 @@ The tile's 600 ps port budgets agree with this path. The sending tile uses
 370 ps. The part outside each tile (195 ps on the input side and 180 ps on the
 output side) lies well inside 600 ps. Because tiles 3 and 4 share a clock
 buffer, the skew in practice is far below the 100 ps counted here. The hop as
-routed is 82.7 um, and flat timing of both levels gives it +361.6 ps of setup
-slack at SS in the release run R4.
+routed is 82.7 um, and flat timing of both levels gives it +360.0 ps of setup
+slack at SS in the release run R5.
 
 Long top paths
 ~~~~~~~~~~~~~~
@@ -965,15 +968,15 @@ Figure                               Value           Source
 ===================================  ==============  =================================
 Tile setup slack, SS                 +29.5 ps        sign-off of the routed tile
 Tile hold slack, FF                  +11.1 ps        sign-off of the routed tile
-Engine setup slack, SS               +68.3 ps        sign-off of the routed engine
-Engine hold slack, FF                +7.4 ps         sign-off of the routed engine
+Engine setup slack, SS               +39.7 ps        sign-off of the routed engine
+Engine hold slack, FF                +4.8 ps         sign-off of the routed engine
 Setup slack of both levels, SS       +29.3 ps        flat timing of both levels
-Hold slack of both levels, FF        +9.6 ps         flat timing of both levels
-Chain hop from tile 3 to tile 4, SS  +361.6 ps       flat timing of both levels
+Hold slack of both levels, FF        +4.8 ps         flat timing of both levels
+Chain hop from tile 3 to tile 4, SS  +360.0 ps       flat timing of both levels
 Tile read data path, far tiles       -195 ps, fixed  first top placement (section 7.6)
 ===================================  ==============  =================================
 
-The figures are those of the release run R4.
+The figures are those of the release run R5.
 
 -----------------
 Power and IR drop
@@ -1002,7 +1005,7 @@ taken. The tile's power is that of one placement under this run. Tile 0 is
 taken, because it carries the engine's matches as well as the toggling state,
 and at the top every placement is counted at that power. At sign-off of the
 routed tile this power is 8.59 mW at TT, the sign-off's power corner (release
-run R4).
+run R5).
 
 IR budget
 ~~~~~~~~~
@@ -1050,7 +1053,7 @@ Figure                                Value                                     
 Tile power under the virus, TT        8.59 mW                                   sign-off of the routed tile
 Tile drop, share 0.8%                 VSS 0.27% (1.87 mV), VDD 0.19% (1.32 mV)  sign-off of the routed tile
 Engine power under the virus, TT      96.1 mW with its tiles and SRAMs          sign-off of the routed engine
-Engine drop, share 1.6%               VSS 1.36% (9.54 mV), VDD 1.07% (7.51 mV)  sign-off of the routed engine
+Engine drop, share 1.6%               VSS 1.06% (7.42 mV), VDD 0.85% (5.93 mV)  sign-off of the routed engine
 Worst drop per placement, both added  1.03% (7.18 mV), limit 2.4%               own check of the drop per placement
 SRAM power as counted                 2.82 to 2.85 mW each                      own check of the drop per placement
 ====================================  ========================================  ===================================
@@ -1111,13 +1114,13 @@ each are listed below. The checks named with ``check-`` are the project's own
 checks of the final layouts, run on both levels as sign-off exported them.
 
 ====================================  =============================  ========================================================  ==========================================
-Target                                Value                          Result (release run R4)                                   Checked by
+Target                                Value                          Result (release run R5)                                   Checked by
 ====================================  =============================  ========================================================  ==========================================
-Clock period                          1.0 ns at SS                   tile +29.5 ps, engine +68.3 ps, both levels +29.3 ps      sign-off timing, ``check-flat-timing``
+Clock period                          1.0 ns at SS                   tile +29.5 ps, engine +39.7 ps, both levels +29.3 ps      sign-off timing, ``check-flat-timing``
 Setup and hold uncertainty            30 ps and 8 ps                 counted in every slack here                               sign-off timing, both levels
-Hold                                  0 or more at SS and FF         tile +11.1 ps, engine +7.4 ps, both levels +9.6 ps at FF  sign-off timing, ``check-flat-timing``
+Hold                                  0 or more at SS and FF         tile +11.1 ps, engine +4.8 ps, both levels +4.8 ps at FF  sign-off timing, ``check-flat-timing``
 Port budgets                          sections 7.2 and 7.3           counted in every slack here                               sign-off timing
-Skew between register pairs           100 ps or less                 92.2 ps at SS, 59.8 ps at FF                              ``check-flat-timing``, ``check-targets``
+Skew between register pairs           100 ps or less                 91.8 ps at SS, 60.1 ps at FF                              ``check-flat-timing``, ``check-targets``
 Tile outline                          8,300 um2 or less              8,009.9 um2                                               sign-off ``die_area_um2``
 Engine outline                        277,000 um2 or less            267,557.5 um2                                             sign-off ``die_area_um2``
 Tile utilization                      52%                            52.3%, 58.3% when routed                                  ``check-targets``
@@ -1125,7 +1128,7 @@ Channels between tiles                10 um or less                  9.98 um    
 Cells on SLVT                         28% or less                    0% in both levels                                         ``check-targets``
 Routing layers                        tile M1-M6, top M1-M7          no signal wire above them                                 sign-off routing limits
 Power layers                          M8 and M9 only at the top      no signal wire on them                                    ``check-targets``
-Static IR drop at the virus power     tile 0.8%, top 1.6%            tile 0.27%, top 1.36%                                     sign-off IR drop
+Static IR drop at the virus power     tile 0.8%, top 1.6%            tile 0.27%, top 1.06%                                     sign-off IR drop
 IR drop per placement                 2.4% in total                  1.03% (tile 6, VSS)                                       ``check-ir-maps``
 Match latency, first event of a byte  12 cycles or less              9 cycles, 10 as the testbench counts                      ``bench_match_latency_cycles``
 Throughput under the virus            0.995 bytes per cycle or more  1.0, also on the final netlists                           ``bench_bytes_per_cycle``, gate simulation
