@@ -11,16 +11,19 @@ the match merge and queue, APB configuration and memory BIST.
 
 ![Engine layout](doc/images/nfa_engine.png)
 
-**Release 1.0 is the design and flow of commit 0c9168e.** Both levels give
-SIGNOFF PASS in the release run R4, a `make signoff SIGNOFF_FLAGS=--record`
+**Release 1.1 is the design and flow of commit c456f39.** Both levels give
+SIGNOFF PASS in the release run R5, a `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of that commit, and every project check passes on its
 layouts. `make handoff` then built every hand-off view from them. Later
-commits add documents, run records and report excerpts only. The RTL is
-frozen at commit 645323c.
+commits add documents, run records and report excerpts, and set the
+excerpt target's default run to R5. The RTL is frozen at commit 645323c.
+Against release 1.0 (commit 0c9168e, run R4), release 1.1 lays M5 straps
+over the engine's SRAM channels and adds a testbench check that the match
+stream is work-conserving.
 
 ## Targets and results
 
-Every figure below comes from the release run R4 unless its run says
+Every figure below comes from the release run R5 unless its run says
 otherwise; [runs/index.rst](runs/index.rst) describes each run, and
 [runs/release.rst](runs/release.rst) the release runs. Setup slack is at SS
 and hold slack at FF. Own checks are the project's checks of the final
@@ -29,32 +32,32 @@ both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 1.0 ns, slack 0 or more | setup slack +29.5 ps | R4 |
-| Core clock at SS, engine | 1.0 ns, slack 0 or more | setup slack +68.3 ps | R4 |
-| Hold, tile / engine | slack 0 or more, 8 ps uncertainty | +11.1 ps / +7.4 ps at FF | R4 |
-| Flat timing over both levels | slack 0 or more | setup +29.3 ps at SS, hold +9.6 ps at FF | R4, own checks |
-| Skew between register pairs of both levels | 100 ps | 92.2 ps at SS, 59.8 ps at FF (arrival spread midway 65.6 and 43.6 ps, for information) | R4, own checks |
-| Stream and APB port budgets | 400 ps, 550 ps, 5 ns | met in sign-off's timing of both modes | R4 |
-| Throughput under the power virus | 0.995 byte/cycle | 1.000, also on the final netlist | R4 |
-| Match latency | 12 cycles | 10 as the testbench counts, from the beat's acceptance (9 from the byte's issue) | R4 |
-| Tile outline | 8,300 um2 | 127.872 x 62.640 um, 8,009.9 um2 | R4 |
-| Engine outline | 277,000 um2 | L in a 709.344 x 377.190 um box, 267,557.5 um2 | R4 |
-| Tile utilization | 52% | 52.3% as synthesized, 58.3% routed | R4, own checks |
-| Channels between tiles | 10 um | 9.98 um | R4, own checks |
-| SLVT share | 28% | 0% (LVT 5.3% in the tile, 24.0% at the top) | R4, own checks |
-| Routing layers | tile M1-M6, top M1-M7, M8-M9 supply only | met | R4 |
-| Tile IR drop, own share | 0.8% | VSS 0.27% (1.87 mV), VDD 0.19% | R4 |
-| Engine IR drop, own share | 1.6% | VSS 1.36% (9.54 mV), VDD 1.07% (7.51 mV) | R4 |
-| IR drop per placement, both levels | 2.4% at virus power (3% at 1.25x) | 1.03% at worst (tile 6, VSS, 7.18 mV), 1.28% at 1.25 times | R4, own checks |
-| SRAM power as counted | 2.0 mW or more | 2.82 to 2.85 mW | R4, own checks |
-| Power at the power virus (TT) | none | 8.59 mW a tile, 96.1 mW the engine with its tiles and SRAMs | R4 |
+| Core clock at SS, tile | 1.0 ns, slack 0 or more | setup slack +29.5 ps | R5 |
+| Core clock at SS, engine | 1.0 ns, slack 0 or more | setup slack +39.7 ps | R5 |
+| Hold, tile / engine | slack 0 or more, 8 ps uncertainty | +11.1 ps / +4.8 ps at FF | R5 |
+| Flat timing over both levels | slack 0 or more | setup +29.3 ps at SS, hold +4.8 ps at FF | R5, own checks |
+| Skew between register pairs of both levels | 100 ps | 91.8 ps at SS, 60.1 ps at FF (arrival spread midway 59.1 and 40.0 ps, for information) | R5, own checks |
+| Stream and APB port budgets | 400 ps, 550 ps, 5 ns | met in sign-off's timing of both modes | R5 |
+| Throughput under the power virus | 0.995 byte/cycle | 1.000, also on the final netlist | R5 |
+| Match latency | 12 cycles | 10 as the testbench counts, from the beat's acceptance (9 from the byte's issue) | R5 |
+| Tile outline | 8,300 um2 | 127.872 x 62.640 um, 8,009.9 um2 | R5 |
+| Engine outline | 277,000 um2 | L in a 709.344 x 377.190 um box, 267,557.5 um2 | R5 |
+| Tile utilization | 52% | 52.3% as synthesized, 58.3% routed | R5, own checks |
+| Channels between tiles | 10 um | 9.98 um | R5, own checks |
+| SLVT share | 28% | 0% (LVT 5.3% in the tile, 24.1% at the top) | R5, own checks |
+| Routing layers | tile M1-M6, top M1-M7, M8-M9 supply only | met | R5 |
+| Tile IR drop, own share | 0.8% (aim 0.64%) | VSS 0.27% (1.87 mV), VDD 0.19% | R5 |
+| Engine IR drop, own share | 1.6% (aim 1.28%) | VSS 1.06% (7.42 mV), VDD 0.85% (5.93 mV) | R5 |
+| IR drop per placement, both levels | 2.4% at virus power (3% at 1.25x) | 1.03% at worst (tile 6, VSS, 7.18 mV), 1.28% at 1.25 times | R5, own checks |
+| SRAM power as counted | 2.0 mW or more | 2.82 to 2.85 mW | R5, own checks |
+| Power at the power virus (TT) | none | 8.59 mW a tile, 96.1 mW the engine with its tiles and SRAMs | R5 |
 | Tile cells, first synthesis | 26,000 (estimate) | 25,985 logic cells at 262 states | T6 |
-| Top cells | 14,000 (estimate, corrected) | 8,316 cells without buffers and ties | R4 |
-| Scan chains | 2,300 flops | 2,266 at most, 20 chains | R4, own checks |
-| Mutants caught, tile / engine | 85% and 70% | 100% and 100% / 96.7% and 90% | R4 |
-| Coverage, tile / engine | 90% of lines and branches | 100% / 99.1% of lines and 99.1% of branches | R4 |
-| DRC and router violations | 0 | 0 at both levels | R4 |
-| Tile models against flat timing | 10 ps | 2.6 ps at most on paths across the tile boundary | R4, `make handoff` |
+| Top cells | 14,000 (estimate, corrected) | 8,316 cells without buffers and ties | R5 |
+| Scan chains | 2,300 flops | 2,266 at most, 20 chains | R5, own checks |
+| Mutants caught, tile / engine | 85% and 70% | 100% and 100% / 96.7% and 95% | R5 |
+| Coverage, tile / engine | 90% of lines and branches | 100% / 99.1% of lines and 99.1% of branches | R5 |
+| DRC and router violations | 0 | 0 at both levels | R5 |
+| Tile models against flat timing | 10 ps | 2.2 ps at most on paths across the tile boundary | R5, `make handoff` |
 
 The mutants drawn by the sign-off command are caught as below. The
 survivors of the engine and the reason why no test catches each are written
@@ -69,7 +72,7 @@ in [signoff/nfa_engine.toml](signoff/nfa_engine.toml).
 
 Closed:
 
-- Both levels, with SIGNOFF PASS at sign-off's full set of checks in R4:
+- Both levels, with SIGNOFF PASS at sign-off's full set of checks in R5:
   timing in both modes at SS, TT and FF, electrical rules, routing, DRC, LVS,
   equivalence, crossings, power and static IR drop at the power virus,
   gate simulation of the synthesized and final netlists, coverage and
@@ -84,31 +87,40 @@ Closed:
   netlists, SPEF, SDC of both modes, pin order, IR maps) and the comparison
   of the tile's timing models with flat timing, as listed in
   [doc/integration.rst](doc/integration.rst).
-- The power-virus IR aim of 20% below each level's share on the tile (0.27%
-  against 0.64%) and on the engine's VDD (1.07% against 1.28%), and the sum
-  of both levels at every placement (1.03% at worst against 2.4%).
+- The power-virus IR aim of 20% below each level's share on both rails of
+  both levels (tile 0.27% against 0.64%, engine 1.06% against 1.28%), and
+  the sum of both levels at every placement (1.03% at worst against 2.4%).
+  The engine's hot spots were large clock buffers in the channels beside the
+  SRAMs, far along thin rails from an M5 strap; M5 pairs at half the pitch,
+  laid after the clock tree, took its VSS drop from 1.36% to 1.06%. They
+  lengthen the engine's worst setup path (+68.3 to +39.7 ps, the class read
+  from tile 7) and leave flat setup and skew as they were (record I1).
+- Every engine mutant is caught or shown equivalent: 108 (a tile's event
+  register loaded a cycle late behind a full skid buffer) fails the check
+  that the match stream is work-conserving while the host is ready, which
+  the interface document states.
 
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- The engine's VSS drop, 1.36%, is within its 1.6% share but misses the aim
-  of 20% below it (1.28%) by 0.6 mV, at a BUFx24 clock buffer in the corner
-  block south-west of the inside corner; a clock leaf in the west spine is
-  at 1.32% (record I1). A tree without BUFx24 below its root cost 61 ps of
-  setup at the flow's final stage and was not taken; no clock buffer of the
-  release layout was sized, split or moved for IR.
-- The testbench's eleven runs take 38.9 to 51 s together in the sign-off's
-  simulator, depending on machine load, against the 40 s aim: 38.9 s in the
-  engine's and 46.3 s in the tile's sign-off of R4 (`bench-run-time`).
+- The testbench's eleven runs take 38.9 to 54.6 s together in the sign-off's
+  simulator, depending on machine load, against the 40 s aim: 52.1 s in the
+  tile's and 48.7 s in the engine's sign-off of R5 (`bench-run-time`). About
+  a third of the cycles are configuration, at about 17.8 clock cycles a word in
+  the frozen RTL's request handshake.
 - Weaknesses, none of them a failing check: the DRC deck runs on a sample of
   windows and does not judge markers in rules that the kit's own blocks
   break; the SRAM has a typical-only timing view, so its arcs at SS and FF
   are estimates; the engine's drop at each tile pin is rebuilt from the
   engine run's segment currents, and where several current directions fit,
-  the worst is taken; the skew between register pairs at SS, 92.2 ps,
-  leaves 7.8 ps to the 100 ps target over the engine's deep clock tree
-  (record K1); the top's scan chains are stitched by placement, not
-  by clock leaf; the tile and engine flows keep two copies of the scan swap
-  script.
+  the worst is taken; the skew between register pairs at SS, 91.8 ps,
+  leaves 8.2 ps to the 100 ps target over the engine's deep clock tree
+  (record K1), and hold at FF is +4.8 ps at the engine and in flat timing;
+  the work-conservation check judges only while the host has been ready
+  since the stream was last idle and no halt can have occurred, so it does
+  not judge the runs with back-pressure, and the directed case that
+  catches mutant 108 is timed to the present event buffers; the top's scan
+  chains are stitched by placement, not by clock leaf; the tile and engine
+  flows keep two copies of the scan swap script.
 
 ## Building and testing
 
