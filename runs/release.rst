@@ -213,3 +213,7 @@ to 2.85 mW; SLVT 0%, tile utilization 52.3% and 58.3%, channels 9.98 um, M8
 and M9 supply only; scan shift through all 24 chains, and control outputs
 known after reset. ``make handoff`` built every view, and the tile's models
 agree with flat timing within 2.2 ps on every path across the tile boundary.
+
+``.ci/run`` on a clean clone of commit d4c582b, with an empty home, passed
+its three steps in 21 minutes; its mutant run caught engine mutant 108 as
+well.
