@@ -63,8 +63,8 @@ min    = 0.995
 figure = "bench_match_latency_cycles"
 max    = 12
 
-# Outline at RTL freeze: bounding box of the L built from the resized tile
-# (about 271,500 um2 expected), with room for row and track rounding.
+# Outline of the engine: bounding box of the L, 709.344 x 377.190 um, around
+# the packet buffer's corner. Later changes keep it.
 [[goal]]
 figure = "die_area_um2"
-max    = 277000
+max    = 267558

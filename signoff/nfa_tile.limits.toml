@@ -31,8 +31,8 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Outline at RTL freeze: 52% utilization of the tile resized to its cell
-# estimate (about 8,130 um2 expected), with room for row and track rounding.
+# Outline of the tile at 262 states: 127.872 x 62.640 um, 52% utilization
+# of its synthesized cells. Later changes keep it.
 [[goal]]
 figure = "die_area_um2"
-max    = 8300
+max    = 8010
