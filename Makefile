@@ -86,7 +86,7 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) flow/tile/tile.mk
 $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/load.tcl $(TILE_FLOW)/checks.tcl flow/tile/tile.mk
 	STAGE_OUT=$(abspath $(basename $@)) $(call layout,$(TILE_FLOW)/floorplan.tcl,$(basename $@).log)
 
-$(TILE_DIR)/3_scan_swap.odb:      $(TILE_DIR)/2_floorplan.odb    $(TILE_FLOW)/scan_swap.tcl
+$(TILE_DIR)/3_scan_swap.odb:      $(TILE_DIR)/2_floorplan.odb    flow/scan_swap.tcl
 $(TILE_DIR)/4_grid.odb:           $(TILE_DIR)/3_scan_swap.odb    $(TILE_FLOW)/grid.tcl
 $(TILE_DIR)/5_global_place.odb:   $(TILE_DIR)/4_grid.odb         $(TILE_FLOW)/global_place.tcl
 $(TILE_DIR)/6_scan_stitch.odb:    $(TILE_DIR)/5_global_place.odb $(TILE_FLOW)/scan_stitch.tcl

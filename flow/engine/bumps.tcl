@@ -2,6 +2,8 @@
 # bumps.tcl: bump map as IR feed points on M9
 # ---------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] notch.tcl]
+
 read_db $::env(STAGE_IN)
 
 set block [ord::get_db_block]
@@ -14,13 +16,7 @@ set die [$block getDieArea]
 set die_width  [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set corner_x [expr {[$box xMin] / double($dbu)}]
-        set corner_y [expr {[$box yMin] / double($dbu)}]
-    }
-}
+lassign [inside_corner $block] corner_x corner_y
 
 # ---------------------------------------------------------------------------
 # Bumps
@@ -36,8 +32,8 @@ set strap_side  4.0
 set feed_steps {-6.0 0.0 6.0}
 
 # M9 straps beside the bump pairs whose centre lies under a pad of their
-# net: the VSS strap of the west spine's pair, 4 um east of its VDD strap.
-set extra_straps [dict create VDD {} VSS [list [expr {$::env(ENGINE_SPINE_PAIR_X) + 4.0}]]]
+# net: the VSS strap of the west spine's pair.
+set extra_straps [dict create VDD {} VSS [list [expr {$::env(ENGINE_SPINE_PAIR_X) + $::env(ENGINE_SPINE_PAIR_STEP)}]]]
 
 set points [dict create VDD {} VSS {}]
 set count  [dict create VDD 0 VSS 0]

@@ -13,12 +13,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
 
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set corner_x [expr {[$box xMin] / double($dbu)}]
-    }
-}
+set corner_x [lindex [inside_corner $block] 0]
 
 set port_x {}
 foreach port [$block getBTerms] {
@@ -34,18 +29,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name channels -voltage_domains CORE -starts_with POWER
 
 set strap_pitch $::env(ENGINE_M5_STRAP_PITCH)
+lassign $::env(ENGINE_M5_STRAP_KEEP_OUT) keep_before keep_after
 set run_length  0
 for {set x [expr {$::env(ENGINE_M5_STRAP_OFFSET) + $strap_pitch / 2}]} {$x < $corner_x + $strap_pitch} {set x [expr {$x + $strap_pitch}]} {
     set clear [expr {$x < $corner_x}]
     foreach {low high} $port_x {
-        if {$high > $x - 0.3 && $low < $x + 0.6} { set clear 0 }
+        if {$high > $x - $keep_before && $low < $x + $keep_after} { set clear 0 }
     }
     if {$clear} {
         if {$run_length == 0} { set run_start $x }
         incr run_length
     } elseif {$run_length > 0} {
-        add_pdn_stripe -grid channels -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch \
-                       -offset $run_start -number_of_straps $run_length
+        add_pdn_stripe -grid channels -layer M5 -width $::env(ENGINE_M5_STRAP_WIDTH) -spacing $::env(ENGINE_M5_STRAP_SPACING) \
+                       -pitch $strap_pitch -offset $run_start -number_of_straps $run_length
         set run_length 0
     }
 }

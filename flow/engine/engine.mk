@@ -63,15 +63,21 @@ export ENGINE_SPINE_DEPTH := 10.0
 export ENGINE_TILE_SUPPLY_LAYER := M7
 export ENGINE_BUMP_PITCH        := 40.0
 
-# Centre of the VDD strap of the M9 pair over the west spine. Its VSS strap
-# lies 4 um east, with its centre under the first bump column's pads and
-# 2.2 um clear of their VDD strap, the least at which the grid keeps it.
-export ENGINE_SPINE_PAIR_X      := 8.2
+# Centre of the VDD strap of the M9 pair over the west spine, and the step
+# to the centre of its VSS strap, which lies under the first bump column's
+# pads and 2.2 um clear of their VDD strap, the least at which the grid
+# keeps it.
+export ENGINE_SPINE_PAIR_X    := 8.2
+export ENGINE_SPINE_PAIR_STEP := 4.0
 
-# Pitch and offset of the M5 straps in grid.tcl, which the south ports
-# keep clear of.
-export ENGINE_M5_STRAP_PITCH  := 5.40
-export ENGINE_M5_STRAP_OFFSET := 0.300
+# M5 strap pairs of grid.tcl and channel_straps.tcl (um). The south ports
+# keep clear of each pair from the first figure before its offset to the
+# second after it, since the pair's via pads at the edge would touch them.
+export ENGINE_M5_STRAP_PITCH    := 5.40
+export ENGINE_M5_STRAP_OFFSET   := 0.300
+export ENGINE_M5_STRAP_WIDTH    := 0.120
+export ENGINE_M5_STRAP_SPACING  := 0.072
+export ENGINE_M5_STRAP_KEEP_OUT := 0.3 0.6
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -152,7 +158,7 @@ ENGINE_LIBS    := $(call liberty,$(ENGINE_VT),SS)
 ENGINE_LEFS    := $(call cell_lefs,$(ENGINE_VT))
 ENGINE_NETLIST := $(ENGINE_DIR)/synth/$(ENGINE).v
 ENGINE_GDS     := $(ENGINE_DIR)/$(ENGINE).gds
-ENGINE_LOAD    := $(ENGINE_FLOW)/load.tcl flow/rc.tcl $(ENGINE_SDC) $(ENGINE_FLOW)/engine.mk
+ENGINE_LOAD    := $(ENGINE_FLOW)/load.tcl $(ENGINE_FLOW)/notch.tcl flow/rc.tcl $(ENGINE_SDC) $(ENGINE_FLOW)/engine.mk
 
 $(ENGINE_DIR)/%: export NETLIST    := $(abspath $(ENGINE_NETLIST))
 $(ENGINE_DIR)/%: export SDC        := $(abspath $(ENGINE_SDC))
@@ -160,6 +166,8 @@ $(ENGINE_DIR)/%: export LIB_FILES  := $(ENGINE_LIBS)
 $(ENGINE_DIR)/%: export CELL_LEFS  := $(ENGINE_LEFS)
 $(ENGINE_DIR)/%: export MACRO_LEFS := $(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))
 $(ENGINE_DIR)/%: export MACRO_LIBS := $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
+$(ENGINE_DIR)/%: export FLOW_DIR   := $(abspath $(ENGINE_FLOW))
+$(ENGINE_DIR)/%: export SCAN_ENABLE := scan_en
 
 .PHONY: engine engine-synth engine-floorplan engine-grid engine-place engine-cts engine-global-route \
         engine-route engine-final engine-gds engine-picture engine-bumps engine-clean
@@ -183,7 +191,7 @@ $(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_TILE_LIB
 $(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_LOAD) $(ENGINE_TILE_LEF)
 	unset STAGE_IN; STAGE_OUT=$(abspath $(basename $@)) $(call layout,$(ENGINE_FLOW)/floorplan.tcl,$(basename $@).log)
 
-$(ENGINE_DIR)/2_scan_swap.odb:    $(ENGINE_DIR)/1_floorplan.odb    $(ENGINE_FLOW)/scan_swap.tcl    $(ENGINE_LOAD)
+$(ENGINE_DIR)/2_scan_swap.odb:    $(ENGINE_DIR)/1_floorplan.odb    flow/scan_swap.tcl              $(ENGINE_LOAD)
 $(ENGINE_DIR)/3_grid.odb:         $(ENGINE_DIR)/2_scan_swap.odb    $(ENGINE_FLOW)/grid.tcl         $(ENGINE_LOAD)
 $(ENGINE_DIR)/4_global_place.odb: $(ENGINE_DIR)/3_grid.odb         $(ENGINE_FLOW)/global_place.tcl $(ENGINE_LOAD)
 $(ENGINE_DIR)/5_scan_stitch.odb:  $(ENGINE_DIR)/4_global_place.odb $(ENGINE_FLOW)/scan_stitch.tcl  $(ENGINE_LOAD)
@@ -245,7 +253,7 @@ $(ENGINE_GDS): $(ENGINE_DIR)/10_final.odb flow/gds.py $(ENGINE_TILE_GDS)
 # Bump feed points for the IR sign-off. They follow the outline, so the
 # committed list is written anew from the floorplan and a changed outline
 # shows in its diff.
-engine-bumps: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_FLOW)/bumps.tcl
+engine-bumps: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_FLOW)/bumps.tcl $(ENGINE_FLOW)/notch.tcl
 	STAGE_IN=$(abspath $<) BUMPS_OUT=$(abspath $(ENGINE_FLOW)/bumps.toml) \
 	    $(call layout,$(ENGINE_FLOW)/bumps.tcl,$(ENGINE_DIR)/bumps.log)
 

@@ -399,9 +399,10 @@ set_io_pin_constraint -pin_names $match_pins     -region bottom:8-48
 # each strap pair.
 set strap_pitch  $::env(ENGINE_M5_STRAP_PITCH)
 set strap_offset $::env(ENGINE_M5_STRAP_OFFSET)
+lassign $::env(ENGINE_M5_STRAP_KEEP_OUT) keep_before keep_after
 set keep_out {}
 for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
-    lappend keep_out -exclude [format "bottom:%.3f-%.3f" [expr {max(0.0, $x - 0.3)}] [expr {$x + 0.6}]]
+    lappend keep_out -exclude [format "bottom:%.3f-%.3f" [expr {max(0.0, $x - $keep_before)}] [expr {$x + $keep_after}]]
 }
 
 place_pins -hor_layers $::env(ENGINE_PIN_LAYER_HORIZONTAL) -ver_layers $::env(ENGINE_PORT_LAYER_VERTICAL) \

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 
 # ---------------------------------------------------------------------------
 # Supply nets
@@ -16,19 +15,7 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# ---------------------------------------------------------------------------
-# Inside corner
-# ---------------------------------------------------------------------------
-# The notch is the routing obstruction that reaches the die's upper-right
-# corner; its lower-left corner is the inside corner of the L.
-set die [$block getDieArea]
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set corner_x [expr {[$box xMin] / double($dbu)}]
-        set corner_y [expr {[$box yMin] / double($dbu)}]
-    }
-}
+lassign [inside_corner $block] corner_x corner_y
 
 # ---------------------------------------------------------------------------
 # Standard cell grid and bump mesh
@@ -46,15 +33,17 @@ add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
 
 # The south ports keep clear of the M5 straps by the same pitch and offset.
-set strap_pitch  $::env(ENGINE_M5_STRAP_PITCH)
-set strap_offset $::env(ENGINE_M5_STRAP_OFFSET)
+set m5_width   $::env(ENGINE_M5_STRAP_WIDTH)
+set m5_spacing $::env(ENGINE_M5_STRAP_SPACING)
+set m5_pitch   $::env(ENGINE_M5_STRAP_PITCH)
+set m5_offset  $::env(ENGINE_M5_STRAP_OFFSET)
 
-#                layer     width        spacing        pitch                offset
-add_pdn_stripe -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40        -offset 0.513
-add_pdn_stripe -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80        -offset 2.000
-add_pdn_stripe -layer M8 -width 1.600 -spacing 6.400 -pitch $mesh_pitch  -offset $mesh_offset
-add_pdn_stripe -layer M9 -width 1.600 -spacing 6.400 -pitch $mesh_pitch  -offset $mesh_offset
+#                layer     width            spacing             pitch               offset
+add_pdn_stripe -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch    -offset $m5_offset
+add_pdn_stripe -layer M6 -width 0.288     -spacing 0.096       -pitch  5.40        -offset 0.513
+add_pdn_stripe -layer M7 -width 0.544     -spacing 4.856       -pitch 10.80        -offset 2.000
+add_pdn_stripe -layer M8 -width 1.600     -spacing 6.400       -pitch $mesh_pitch  -offset $mesh_offset
+add_pdn_stripe -layer M9 -width 1.600     -spacing 6.400       -pitch $mesh_pitch  -offset $mesh_offset
 
 # The SRAMs of the west spine and of the corner block sit between the VSS
 # bumps, and with denser M8 at the inside corner alone VSS dropped up to
@@ -70,7 +59,8 @@ set dense_reach 80.0
 set dense_pairs [expr {int(2 * $dense_reach / $mesh_pitch)}]
 set dense_x [expr {floor(($corner_x - $dense_reach) / $mesh_pitch) * $mesh_pitch + $mesh_offset + 12.0}]
 add_pdn_stripe -layer M9 -width 1.600 -spacing 2.400 -pitch $mesh_pitch -offset $dense_x -number_of_straps $dense_pairs
-add_pdn_stripe -layer M9 -width 1.600 -spacing 2.400 -pitch $mesh_pitch -offset $::env(ENGINE_SPINE_PAIR_X) -number_of_straps 1
+add_pdn_stripe -layer M9 -width 1.600 -spacing [expr {$::env(ENGINE_SPINE_PAIR_STEP) - 1.600}] -pitch $mesh_pitch \
+               -offset $::env(ENGINE_SPINE_PAIR_X) -number_of_straps 1
 
 # Via cut pitches keep the deck's V6 and V8 spacing.
 add_pdn_connect -layers {M1 M2}

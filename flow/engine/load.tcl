@@ -46,3 +46,5 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. rc.tcl]
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+source [file join [file dirname [info script]] notch.tcl]

@@ -58,15 +58,8 @@ set first_stages [dict values $first_stage_before]
 # ---------------------------------------------------------------------------
 # Order along the L
 # ---------------------------------------------------------------------------
-# The notch is the obstruction that reaches the die's upper-right corner.
-set die [$block getDieArea]
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set corner_x [$box xMin]
-        set corner_y [$box yMin]
-    }
-}
+set die      [$block getDieArea]
+set corner_y [expr {round([lindex [inside_corner $block] 1] * [$block getDefUnits])}]
 
 # Flops are placed by their distance along the L, from the top of the west
 # leg down to the corner block and east along the south leg, and by their

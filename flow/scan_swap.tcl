@@ -1,20 +1,20 @@
 # ---------------------------------------------------------------------------
-# scan_swap.tcl: engine flops swapped to SDFH scan flops
+# scan_swap.tcl: every DFFHQN swapped to its SDFH scan flop
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] load.tcl]
+source $::env(FLOW_DIR)/load.tcl
 
 set block       [ord::get_db_block]
-set scan_enable [$block findNet scan_en]
+set scan_enable [$block findNet $::env(SCAN_ENABLE)]
 
 # ---------------------------------------------------------------------------
 # Swap
 # ---------------------------------------------------------------------------
 # swapMaster refuses a master with more pins, so each DFFHQN is made again
 # as SDFH of the same drive and flavour under its own name and in its
-# spine region. SDFH stores the complement of D on QN as DFFHQN does, so the
-# logic keeps its polarity. SI stays open until the chains are stitched by
-# placement.
+# region, if it has one. SDFH stores the complement of D on QN as DFFHQN
+# does, so the logic keeps its polarity. SI stays open until the chains are
+# stitched by placement.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
