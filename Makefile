@@ -89,7 +89,7 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_NETLIST) $(TILE_FLOW)/floorplan.tcl $(TILE_F
 $(TILE_DIR)/3_scan_swap.odb:      $(TILE_DIR)/2_floorplan.odb    flow/scan_swap.tcl
 $(TILE_DIR)/4_grid.odb:           $(TILE_DIR)/3_scan_swap.odb    $(TILE_FLOW)/grid.tcl
 $(TILE_DIR)/5_global_place.odb:   $(TILE_DIR)/4_grid.odb         $(TILE_FLOW)/global_place.tcl
-$(TILE_DIR)/6_scan_stitch.odb:    $(TILE_DIR)/5_global_place.odb $(TILE_FLOW)/scan_stitch.tcl
+$(TILE_DIR)/6_scan_stitch.odb:    $(TILE_DIR)/5_global_place.odb $(TILE_FLOW)/scan_stitch.tcl flow/spares.tcl
 $(TILE_DIR)/7_detail_place.odb:   $(TILE_DIR)/6_scan_stitch.odb  $(TILE_FLOW)/detail_place.tcl
 $(TILE_DIR)/8_cts.odb:            $(TILE_DIR)/7_detail_place.odb $(TILE_FLOW)/cts.tcl
 $(TILE_DIR)/9_global_route.odb:   $(TILE_DIR)/8_cts.odb          $(TILE_FLOW)/global_route.tcl

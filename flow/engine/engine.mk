@@ -194,7 +194,7 @@ $(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_FLOW)/floorplan.tcl $(
 $(ENGINE_DIR)/2_scan_swap.odb:    $(ENGINE_DIR)/1_floorplan.odb    flow/scan_swap.tcl              $(ENGINE_LOAD)
 $(ENGINE_DIR)/3_grid.odb:         $(ENGINE_DIR)/2_scan_swap.odb    $(ENGINE_FLOW)/grid.tcl         $(ENGINE_LOAD)
 $(ENGINE_DIR)/4_global_place.odb: $(ENGINE_DIR)/3_grid.odb         $(ENGINE_FLOW)/global_place.tcl $(ENGINE_LOAD)
-$(ENGINE_DIR)/5_scan_stitch.odb:  $(ENGINE_DIR)/4_global_place.odb $(ENGINE_FLOW)/scan_stitch.tcl  $(ENGINE_LOAD)
+$(ENGINE_DIR)/5_scan_stitch.odb:  $(ENGINE_DIR)/4_global_place.odb $(ENGINE_FLOW)/scan_stitch.tcl  $(ENGINE_LOAD) flow/spares.tcl
 $(ENGINE_DIR)/6_detail_place.odb: $(ENGINE_DIR)/5_scan_stitch.odb  $(ENGINE_FLOW)/detail_place.tcl $(ENGINE_LOAD)
 
 $(ENGINE_DIR)/7_cts.odb:          $(ENGINE_DIR)/6_detail_place.odb $(ENGINE_FLOW)/cts.tcl          $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl

@@ -1,10 +1,32 @@
 # ---------------------------------------------------------------------------
-# scan_stitch.tcl: top chains 16 to 19 stitched by placement
+# scan_stitch.tcl: spare islands, then top chains 16 to 19
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Islands beside the logic most likely to change, placed before the chains
+# are stitched so that the chains take their flops. One island stands by
+# the read-data register, where a new status bit would enter.
+source [file join $::env(FLOW_DIR) .. spares.tcl]
+
+set spine_islands {}
+for {set tile 0} {$tile < 8} {incr tile} {
+    lappend spine_islands spine$tile [list group tile${tile}_spine] 1 clk
+}
+
+#   logic      anchors                                           islands  clock
+place_spare_islands $block [concat {
+    apb        {cells u_apb.*}                                   1        pclk
+    read_data  {cells u_registers.response_rdata*}               1        clk
+    registers  {cells u_registers.*}                             1        clk
+    halt       {group halt_tree cells halt_stream*}              1        clk
+    queue      {cells u_queue.*}                                 1        clk
+} $spine_islands] $::env(SCAN_ENABLE)
 
 # ---------------------------------------------------------------------------
 # Flops by clock

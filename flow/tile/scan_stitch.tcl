@@ -1,11 +1,25 @@
 # ---------------------------------------------------------------------------
-# scan_stitch.tcl: four scan chains stitched by placement
+# scan_stitch.tcl: spare islands, then four chains by placement
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
 
 set block  [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Islands beside the logic most likely to change, placed before the chains
+# are stitched so that the chains take their flops.
+source [file join $::env(FLOW_DIR) .. spares.tcl]
+
+#   logic       anchors                     islands  clock
+place_spare_islands $block {
+    update      {cells u_update.active*}    10       clk
+    repetition  {cells u_update.g_unit*}    4        clk
+    match       {cells u_match.*}           8        clk
+} $::env(SCAN_ENABLE)
 
 # ---------------------------------------------------------------------------
 # Flops by place
