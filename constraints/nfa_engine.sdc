@@ -59,6 +59,21 @@ set_input_delay  {*}$core_outside -max 550 [get_ports m_axis_tready]
 set_input_delay  {*}$core_outside -min 0   [get_ports m_axis_tready]
 
 # ---------------------------------------------------------------------------
+# clk: class and tile read-back
+# ---------------------------------------------------------------------------
+# A class or tile read loads response_rdata from the read window only in
+# the last wait cycle, four edges after the check cycle. The window's
+# selects load at the end of the check cycle, and the class register of
+# every class stage and the read register beside every tile load the word
+# at the second edge. All hold until the read is served, so these paths
+# have two cycles. The read-window check of the testbench asserts that none
+# of them changed at the edge before any such load.
+set read_sources [get_cells {g_tile*.u_class.class_vec* config_rdata* u_registers.class_read* u_registers.config_read*}]
+set read_data    [get_cells {u_registers.response_rdata*}]
+set_multicycle_path 2 -setup -from $read_sources -to $read_data
+set_multicycle_path 1 -hold  -from $read_sources -to $read_data
+
+# ---------------------------------------------------------------------------
 # pclk: APB
 # ---------------------------------------------------------------------------
 set apb_outside [at_mean_arrival pclk]
