@@ -44,11 +44,11 @@ sim_required = $(if $(value simulate),,$(error tools/tools.mk defines no simulat
 expect_failure = test $$? -ne 0 && grep -E '$(2)' $(1)
 
 .PHONY: own-checks own-checks-fail check-flat-timing check-ir-maps check-targets check-scan check-xcheck \
-        check-flat-timing-fails check-ir-maps-fails check-targets-fails check-scan-fails check-xcheck-fails \
+        check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails check-scan-fails check-xcheck-fails \
         scan-tile scan-engine xcheck-rtl xcheck-netlist
 
 own-checks:      check-flat-timing check-ir-maps check-targets check-scan check-xcheck
-own-checks-fail: check-flat-timing-fails check-ir-maps-fails check-targets-fails check-scan-fails check-xcheck-fails
+own-checks-fail: check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails check-scan-fails check-xcheck-fails
 
 # The targets read the skew from the flat timing reports, so these run in
 # order.
@@ -63,10 +63,16 @@ FLAT_SDC_func  := constraints/nfa_engine.sdc
 FLAT_SDC_shift := constraints/nfa_engine_shift.sdc
 FLAT_RUNS      := func-SS func-FF shift-SS shift-FF
 
+# Every read-data endpoint keeps a setup margin at SS, since a metal-only ECO
+# adds a gate into one of them.
+FLAT_MARGIN_PINS_func-SS := u_registers.response_rdata*/D
+FLAT_MARGIN_PS           := 60
+
 # $(call flat_settings,MODE,CORNER,SDC,STEM) sets up one session.
 flat_settings = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(abspath $(3)) FLAT_REPORT=$(abspath $(4)).rpt \
     FLAT_LIBS="$(call liberty,$(CHECK_VTS),$(2)) $(ENGINE_SRAM_LIB)" \
     FLAT_TOP=nfa_engine FLAT_BLOCK=nfa_tile FLAT_BLOCK_COUNT=8 FLAT_MACROS=fakeram7_256x32 FLAT_SKEW_LIMIT=$(FLAT_SKEW_PS) \
+    FLAT_MARGIN_PINS="$(FLAT_MARGIN_PINS_$(1)-$(2))" FLAT_MARGIN_PS=$(FLAT_MARGIN_PS) \
     FLAT_TOP_NETLIST=$(abspath $(ENGINE_SIGNED_V)) FLAT_TOP_SPEF=$(abspath $(SIGNED_ENGINE))/parasitics/$(2).spef \
     FLAT_BLOCK_NETLIST=$(abspath $(TILE_SIGNED_V)) FLAT_BLOCK_SPEF=$(abspath $(SIGNED_TILE))/parasitics/$(2).spef
 
@@ -91,6 +97,14 @@ check-flat-timing-fails:
 	mkdir -p $(dir $(FLAT_LATE))
 	$(call flat_settings,func,SS,tests/cases/nfa_engine_tile_clock_late.sdc,$(FLAT_LATE)) \
 	    $(call layout_fails,scripts/flat_timing.tcl,$(FLAT_LATE).log,clk (setup|hold) skew [0-9.]+ ps over)
+
+# A margin that no read-data endpoint can keep must fail.
+FLAT_SHORT := $(FLAT_DIR)/fails/margin-SS
+
+check-flat-margin-fails:
+	mkdir -p $(dir $(FLAT_SHORT))
+	$(call flat_settings,func,SS,$(FLAT_SDC_func),$(FLAT_SHORT)) FLAT_MARGIN_PS=2000 \
+	    $(call layout_fails,scripts/flat_timing.tcl,$(FLAT_SHORT).log,setup margin [-0-9.]+ ps under 2000 ps)
 
 # ---------------------------------------------------------------------------
 # IR maps of the eight placements

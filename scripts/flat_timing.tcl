@@ -89,6 +89,30 @@ if {$hold_wns < 0} {
     lappend misses [format "hold WNS %.1f ps" $hold_wns]
 }
 
+# Endpoints that must keep a setup margin of their own, such as those that a
+# metal-only ECO may lengthen
+if {[info exists ::env(FLAT_MARGIN_PINS)] && $::env(FLAT_MARGIN_PINS) ne ""} {
+    set margin_pins [get_pins -quiet $::env(FLAT_MARGIN_PINS)]
+    if {![llength $margin_pins]} {
+        lappend misses "no pin matches $::env(FLAT_MARGIN_PINS)"
+    } else {
+        set worst ""
+        foreach path [find_timing_paths -to $margin_pins -path_delay max -group_path_count [llength $margin_pins] -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path endpoint]]]
+            }
+        }
+        set verdict [expr {[lindex $worst 0] >= $::env(FLAT_MARGIN_PS) ? "within" : "under"}]
+        lappend lines [format "flat: %s %s setup margin of %d endpoints %s: worst %.1f ps at %s, %s %s ps" \
+            $mode $corner [llength $margin_pins] $::env(FLAT_MARGIN_PINS) [lindex $worst 0] [lindex $worst 1] \
+            $verdict $::env(FLAT_MARGIN_PS)]
+        if {[lindex $worst 0] < $::env(FLAT_MARGIN_PS)} {
+            lappend misses [format "setup margin %.1f ps under %s ps at %s" [lindex $worst 0] $::env(FLAT_MARGIN_PS) [lindex $worst 1]]
+        }
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Clock skew between register pairs
 # ---------------------------------------------------------------------------
