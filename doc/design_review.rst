@@ -122,8 +122,9 @@ their make targets.
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | (e)  | At the first top placement the read data | high     | The tile read data is registered beside  | ``check-flat-timing``, timing of   |
 |      | of the far tiles reaches the register    |          | each tile (256 flops), and the register  | the top at sign-off, ``+test=apb`` |
-|      | block's read multiplexer at the corner   |          | block waits four ``clk`` cycles for a    | (tile words read back)             |
-|      | 195 ps late.                             |          | class or tile read.                      |                                    |
+|      | block's read multiplexer at the corner   |          | block waits four ``clk`` cycles for a    | (tile words read back),            |
+|      | 195 ps late.                             |          | class or tile read.                      | ``check-read-window`` (read data   |
+|      |                                          |          |                                          | held two cycles before capture)    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | (f)  | The scan chain cap of 2,200 flops set    | medium   | The cap is 2,300 flops (23 us of shift   | first-synthesis counts of 256 to   |
 |      | the tile size instead of its cell count. |          | at 100 MHz), and ``STATES`` is the size  | 264 states, ``check-scan``,        |
@@ -166,6 +167,7 @@ Check                                  What it holds
 ``check-targets``                      threshold voltages, utilization, channels, supply layers and skew
 ``check-ir-maps``                      drop per placement, and the power counted for each SRAM
 ``check-xcheck``                       control outputs known after reset, RTL and netlists
+``check-read-window``                  class and tile read data held for two cycles before the register block takes it
 Floorplan check of the placed tile     utilization, keep-outs, pin sides, macro orientation, chains
 Sign-off                               timing, routing and size of each level, and its planted faults
 =====================================  ================================================================================

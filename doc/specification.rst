@@ -942,6 +942,17 @@ and the register block waits four ``clk`` cycles for a class or tile read,
 which covers the added register. The stream does not use this path, so the
 latency of section 4 is unchanged.
 
+The register block captures the read data in ``response_rdata`` at the last
+edge of that wait. Every tile's class register and read register are loaded
+at least two edges before it and hold at the edge before it, because all
+SRAMs read the access's address or the last issued byte and all tiles read
+the access's word. The constraints therefore give the paths from these
+registers to ``response_rdata`` two cycles for setup. The project's own check
+``check-read-window`` binds a monitor into the register block that fails a
+capture if any of the sixteen registers changed at the edge before it. It
+runs in the nine testbench runs that make class or tile reads, and it also
+fails if a run captures no read.
+
 Clock crossings and reset inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

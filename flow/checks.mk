@@ -44,11 +44,12 @@ sim_required = $(if $(value simulate),,$(error tools/tools.mk defines no simulat
 expect_failure = test $$? -ne 0 && grep -E '$(2)' $(1)
 
 .PHONY: own-checks own-checks-fail check-flat-timing check-ir-maps check-targets check-scan check-xcheck \
-        check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails check-scan-fails check-xcheck-fails \
-        scan-tile scan-engine xcheck-rtl xcheck-netlist
+        check-read-window check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails \
+        check-scan-fails check-xcheck-fails check-read-window-fails scan-tile scan-engine xcheck-rtl xcheck-netlist
 
-own-checks:      check-flat-timing check-ir-maps check-targets check-scan check-xcheck
-own-checks-fail: check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails check-scan-fails check-xcheck-fails
+own-checks:      check-flat-timing check-ir-maps check-targets check-scan check-xcheck check-read-window
+own-checks-fail: check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails check-scan-fails \
+                 check-xcheck-fails check-read-window-fails
 
 # The targets read the skew from the flat timing reports, so these run in
 # order.
@@ -220,3 +221,46 @@ xcheck-netlist: $(GATE_MODELS)
 check-xcheck-fails:
 	$(call xcheck,$(XCHECK_DIR)/fails,$(KIT_CELL_MODELS) $(CHECK_RTL),,tests/cases/xcheck_no_reset.f); \
 	    $(call expect_failure,$(XCHECK_DIR)/fails/xcheck.log,XCHECK FAIL [0-9]+ of)
+
+# ---------------------------------------------------------------------------
+# Read window of class and tile reads
+# ---------------------------------------------------------------------------
+# The constraints give the paths from the class registers and the tiles'
+# read registers to the register block's response two cycles. The engine
+# testbench runs with a monitor bound into the register block that fails a
+# capture whose data changed at the edge before it. These are the runs that
+# read class and tile words, named as the sign-off names them.
+READ_WINDOW_DIR  := $(BUILD)/read_window
+READ_WINDOW_RUNS := test=directed test=random,seed=1 test=random,seed=2 test=many_accepts test=apb \
+                    test=core_reset test=apb_reset test=both_resets test=bist,sram_fault=5
+READ_WINDOW_TB   := $(SRAM_MODEL) tb/nfa_engine_tb.sv tb/read_window_check.sv
+
+# $(call read_window,DIR,SOURCES,RUNS) runs each run into its own log and
+# fails if any run fails or its monitor does not pass.
+define read_window
+	$(sim_required)
+	$(call file_list,$(1)/files.f,$(KIT_CELL_MODELS) $(2) $(READ_WINDOW_TB))
+	failed=0; \
+	for run in $(3); do \
+	    $(call simulate,$(1)/files.f,nfa_engine_tb,$$(echo +$$run | sed 's/,/ +/g')) > $(1)/$$run.log 2>&1; status=$$?; \
+	    echo "$$run: $$(grep -E '^(READ WINDOW|BENCH) ' $(1)/$$run.log | tr '\n' ' ')"; \
+	    test $$status -eq 0 && grep -q '^READ WINDOW PASS' $(1)/$$run.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+endef
+
+check-read-window:
+	$(call read_window,$(READ_WINDOW_DIR),$(CHECK_RTL),$(READ_WINDOW_RUNS))
+
+# Reads captured one cycle early, with the register block's wait started
+# one count lower, must fail in the monitor.
+READ_WINDOW_CASE  := tests/cases/read_window_short_wait.sed
+READ_WINDOW_FAILS := $(READ_WINDOW_DIR)/fails
+
+check-read-window-fails:
+	mkdir -p $(READ_WINDOW_FAILS)
+	sed -f $(READ_WINDOW_CASE) rtl/top/core_registers.sv > $(READ_WINDOW_FAILS)/core_registers.sv
+	! cmp -s rtl/top/core_registers.sv $(READ_WINDOW_FAILS)/core_registers.sv
+	$(call read_window,$(READ_WINDOW_FAILS),$(filter-out rtl/top/core_registers.sv,$(CHECK_RTL)) \
+	    $(READ_WINDOW_FAILS)/core_registers.sv,test=directed); \
+	    $(call expect_failure,$(READ_WINDOW_FAILS)/test=directed.log,^READ WINDOW FAIL [0-9]+ of)
