@@ -79,10 +79,11 @@ check-tools:
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
+# Threads of one simulation, for its build as well as its run
 SIM_THREADS    ?= 4
 # Netlists run on the kit's cell models with their timing paths and checks off.
 SIM_GATE_FLAGS := -nospecify
 
 # $(call simulate,FILELIST,TOP,FLAGS) runs one testbench from a list of sources
 # and plusargs, and exits non-zero on an error or a failed assertion.
-simulate = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(3)
+simulate = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
