@@ -4,10 +4,14 @@
 module read_window_check (
   input  logic             clk,
   input  logic             capture,
+  input  logic [7:0]       class_read,
+  input  logic [7:0]       config_read,
   input  logic [7:0][31:0] class_vec,
   input  logic [7:0][31:0] config_rdata
 );
 
+  logic [7:0]       class_read_before;
+  logic [7:0]       config_read_before;
   logic [7:0][31:0] class_before;
   logic [7:0][31:0] config_before;
   int               captures = 0;
@@ -20,6 +24,11 @@ module read_window_check (
     if (capture === 1'b1) begin
       captures++;
       changed = 1'b0;
+      if (class_read !== class_read_before || config_read !== config_read_before) begin
+        changed = 1'b1;
+        $error("read window: read selects changed one cycle before the capture (%h %h to %h %h)",
+               class_read_before, config_read_before, class_read, config_read);
+      end
       for (int t = 0; t < 8; t++) begin
         if (class_vec[t] !== class_before[t]) begin
           changed = 1'b1;
@@ -34,8 +43,10 @@ module read_window_check (
       end
       failures += int'(changed);
     end
-    class_before  <= class_vec;
-    config_before <= config_rdata;
+    class_read_before  <= class_read;
+    config_read_before <= config_read;
+    class_before       <= class_vec;
+    config_before      <= config_rdata;
   end
 
   final begin
@@ -54,6 +65,8 @@ endmodule
 bind core_registers read_window_check u_read_window_check (
   .clk          (clk),
   .capture      ((state == WAIT) & (wait_count == 2'd0) & ~access_write),
+  .class_read   (class_read),
+  .config_read  (config_read),
   .class_vec    (class_vec),
   .config_rdata (config_rdata)
 );
