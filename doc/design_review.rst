@@ -151,6 +151,50 @@ their make targets.
 |      | synchronizers).                          |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 
+--------------------------------------------
+Spare cells and the first metal-only change
+--------------------------------------------
+
+The plan for release 1.2, which adds spare cells, and for release 1.3,
+which adds ``STATUS.HALT_SEEN`` by a change in metal only, was reviewed
+against the requirements and the released design by a reviewer who had no
+part in it. The three findings are rows 15 to 17, numbered on from the
+plan's earlier findings, of which 13 and 14 stand above as rows (f) and (h).
+The plan was corrected for each. The layout runs in row 16 belong to the
+release runs of 1.2 and 1.3.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by                         |
++======+==========================================+==========+==========================================+====================================+
+| 15   | With the change in ``rtl/`` and the base | high     | ``rtl/``, the model and the testbench    | Function sign-off of               |
+|      | RTL kept only as a reversed patch, the   |          | stay at release 1.2. The change is       | ``nfa_engine`` on the unchanged    |
+|      | base engine's check of the netlist       |          | ``eco/halt_seen.patch``, which make      | sources and of                     |
+|      | against the RTL compares a netlist       |          | applies to a copy, and the copy has its  | ``nfa_engine-halt_seen`` on the    |
+|      | without ``HALT_SEEN`` with RTL that has  |          | own sign-off configuration               | copy, ``make signoff`` from a      |
+|      | it, and its gate simulation runs a       |          | ``nfa_engine-halt_seen`` with the same   | clean checkout                     |
+|      | testbench that checks the flag. Neither  |          | locked limits.                           |                                    |
+|      | can pass.                                |          |                                          |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| 16   | ``STATUS[5]`` returns through            | high     | An island of spare cells beside          | Timing of every ``response_rdata`` |
+|      | ``response_rdata[5]``, whose input cone  |          | ``response_rdata``, at least 60 ps of    | endpoint in the release 1.2        |
+|      | also carries the class read from tile 7, |          | setup slack at SS on every               | sign-off, ``check-read-window``    |
+|      | the engine's worst setup path (+39.7 ps  |          | ``response_rdata`` endpoint in release   | (the two-cycle exception on the    |
+|      | at SS in R5). An AO21 at RVT costs about |          | 1.2, and a trial of the change on the    | class and tile reads), the trial   |
+|      | 29 to 39 ps at SS with the detour to an  |          | release 1.2 candidate before its base    | of the change, its own sign-off    |
+|      | island, and a change in metal only       |          | layers are released.                     |                                    |
+|      | allows no resizing or new buffers.       |          |                                          |                                    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+| 17   | Clearing the flag by a ``CTRL`` write    | medium   | ``HALT_SEEN`` is cleared by the ``clk``  | ``+test=halts`` on the copy: a     |
+|      | loses halts. The driver reads 1, a halt  |          | cycle that serves a ``STATUS`` read, and | halt between two reads, a halt in  |
+|      | starts about 30 ``clk`` cycles later,    |          | a halt in that cycle sets it again. No   | the clearing cycle, refused        |
+|      | the clearing write is served after it    |          | write clears it. An APB reset during a   | accesses, an APB reset during a    |
+|      | and erases it, and the next read returns |          | ``STATUS`` read may lose it, as the      | ``STATUS`` read and a core reset   |
+|      | 0 though the stream stopped. The write   |          | Snaefell-NFA Interface states in section | in traffic, each followed by a     |
+|      | also rewrites ``ENABLE``.                |          | 7.                                       | read. Every ``STATUS`` read of     |
+|      |                                          |          |                                          | every run is judged against the    |
+|      |                                          |          |                                          | model's flag where it is known.    |
++------+------------------------------------------+----------+------------------------------------------+------------------------------------+
+
 ---------------
 Covering checks
 ---------------

@@ -263,6 +263,7 @@ STATUS    [1]      ``BUSY``          RO      0       1 while a packet is open, a
 STATUS    [2]      ``BIST_RUNNING``  RO      0       1 while BIST runs
 STATUS    [3]      ``BIST_DONE``     RO      0       set when BIST ends, cleared by the next start or a core reset
 STATUS    [4]      ``HALT``          RO      0       1 while the halt is asserted
+STATUS    [5]      ``HALT_SEEN``     RC      0       1 if the halt was asserted since the last ``STATUS`` read (release 1.3)
 STATUS    [15:8]   ``BIST_FAIL``     RO      0       bit t set if SRAM t returned a wrong word, cleared by a start
 BIST      [0]      ``START``         WO              writing 1 starts March C- on all eight SRAMs, writing 0 does nothing and is no error
 CLASS     [31:0]   ``CLASSES``       RW      none    bit c = 1 puts byte b in class c, class 31 is ignored by the tiles
@@ -282,6 +283,15 @@ byte during a ``CLASS``, ``CLASS_ALL``, ``TILE`` or ``TILE_ALL`` access that
 is served, nor while BIST runs. BIST takes about 10 x 256 ``clk`` cycles, ten
 operations on each of the 256 words of every SRAM, and leaves every word of a
 good SRAM at 0.
+
+``STATUS.HALT_SEEN`` is added in release 1.3, and earlier releases read 0 in
+bit 5. The halt is not seen at the ports, and ``STATUS.HALT`` shows it only
+while it lasts, so this flag records it. It is set in every ``clk`` cycle in
+which the halt is asserted. The ``clk`` cycle that serves a ``STATUS`` read
+returns the flag and clears it (access RC), and a halt in that same cycle
+sets it again. A driver that polls ``STATUS`` therefore learns of every halt
+between two reads, however short. Only a served ``STATUS`` read and a core
+reset clear the flag.
 
 -------------------
 Where requests meet
@@ -379,6 +389,27 @@ or resource is listed below. Where the order is free, the table says so.
 +----------------------------------------+----------------------------------------------------------------+
 | Write to ``CLASS_ALL`` or ``TILE_ALL`` | Writes the word into all eight SRAMs or tiles in the same      |
 |                                        | transfer.                                                      |
++----------------------------------------+----------------------------------------------------------------+
+| The halt is asserted in the ``clk``    | The read returns ``HALT`` = 1 and ``HALT_SEEN`` as it was      |
+| cycle that serves a ``STATUS`` read    | before that cycle. The set wins over the clear, so             |
+| (release 1.3)                          | ``HALT_SEEN`` is 1 afterwards and the next ``STATUS`` read     |
+|                                        | returns 1.                                                     |
++----------------------------------------+----------------------------------------------------------------+
+| Any other access while ``HALT_SEEN``   | ``HALT_SEEN`` is kept. This holds for refused accesses, for a  |
+| is 1 (release 1.3)                     | ``STATUS`` write, which the ``pclk`` side refuses, and for     |
+|                                        | every access to another register.                              |
++----------------------------------------+----------------------------------------------------------------+
+| ``presetn`` falls during a ``STATUS``  | The transfer is abandoned as for any core-side access. If the  |
+| read (release 1.3)                     | core side has taken the request, it serves the read and clears |
+|                                        | ``HALT_SEEN``, and the value is lost with the response. A halt |
+|                                        | before the abandoned read may therefore go unreported. The     |
+|                                        | first ``STATUS`` read after the reset is served normally and   |
+|                                        | reports every later halt.                                      |
++----------------------------------------+----------------------------------------------------------------+
+| ``rst_n`` falls while ``HALT_SEEN`` is | The reset clears ``HALT_SEEN``, and a halt before it is not    |
+| 1 (release 1.3)                        | reported. The first ``STATUS`` read served after the reset     |
+|                                        | returns 0 in ``HALT_SEEN``, since the stream stays stopped     |
+|                                        | until ``CTRL.ENABLE`` is written.                              |
 +----------------------------------------+----------------------------------------------------------------+
 
 ----------
