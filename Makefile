@@ -233,6 +233,7 @@ ci-flow: tile-place tile-equivalence tile-check-floorplan check-floorplan-fails 
 # ---------------------------------------------------------------------------
 -include flow/engine/engine.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
