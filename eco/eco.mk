@@ -22,9 +22,15 @@ endef
 HALT_SEEN_DIR   := $(ECO_DIR)/halt_seen
 HALT_SEEN_PATCH := eco/halt_seen.patch
 
-.PHONY: eco-halt-seen
+.PHONY: eco-halt-seen eco-halt-seen-function
 
 eco-halt-seen: $(HALT_SEEN_DIR)/design.json
+
+# Function checks of the patched copy, as continuous integration runs them
+# on the base levels
+eco-halt-seen-function: $(HALT_SEEN_DIR)/design.json
+	$(SIGNOFF) run signoff/nfa_engine-halt_seen.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/halt_seen_fn
 
 $(HALT_SEEN_DIR)/design.json: $(HALT_SEEN_PATCH) $(ECO_SOURCES) eco/eco.mk
 	$(call eco_copy,$(HALT_SEEN_DIR),$(HALT_SEEN_PATCH))

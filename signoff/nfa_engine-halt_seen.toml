@@ -13,3 +13,9 @@ design  = "build/eco/halt_seen/design.json"
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["build/eco/halt_seen/tb/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Mutants
+# ---------------------------------------------------------------------------
+# The default draw leaves survivors 5 and 103, the equivalent mutants of the
+# base engine that signoff/nfa_engine.toml explains; none falls in the flag.
