@@ -70,6 +70,173 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_wires placement
+
+# ---------------------------------------------------------------------------
+# Late branches
+# ---------------------------------------------------------------------------
+# The tree builder balances the branches behind clock gates coarsely, and
+# those of the configuration registers beside the far tiles came out up to
+# 55 ps after the registers' mean, with the leaves beside tile 0 some 40 ps.
+# That took the skew between register pairs over its target. A gate or leaf
+# buffer whose registers arrive later than the mean by more than the
+# tolerance takes its clock from one level higher in the tree, a round at a
+# time, and a buffer left without loads goes. The SRAMs' own clock buffers,
+# which kept them off the tiles' tree, may go this way too. A leaf buffer
+# whose registers arrive earlier by more than the tolerance gets a small pad
+# buffer at its input, which adds delay without loading the branch above.
+proc midway {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+lassign [tile_insertion $::env(TILE_LIB_SS)] inside_early inside_late
+set inside [expr {($inside_early + $inside_late) / 2}]
+set tiles  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "nfa_tile"} { lappend tiles $inst }
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc branch_registers {inst} {
+    set found {}
+    set waiting [list [[output_of $inst] getNet]]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "nfa_tile"} continue
+            if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+                lappend waiting [[output_of [$iterm getInst]] getNet]
+            } elseif {[$master isSequential] || [$master isBlock]} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# Gates, and buffers that drive registers or SRAMs, on the clk tree
+proc clk_tree {} {
+    set tree {}
+    set waiting [list [[[ord::get_db_block] findBTerm clk] getNet]]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+            if {[dict exists $tree $inst]} continue
+            dict set tree $inst 1
+            lappend waiting [[output_of $inst] getNet]
+        }
+    }
+    return $tree
+}
+
+proc late_candidates {} {
+    set found {}
+    set tree [clk_tree]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch] || ![dict exists $tree $inst]} continue
+        if {[string match ICG* [$master getName]]} {
+            lappend found $inst
+        } elseif {[string match clkbuf_* [$inst getName]]} {
+            foreach iterm [[[output_of $inst] getNet] getITerms] {
+                set load [[$iterm getInst] getMaster]
+                if {[$iterm isInputSignal] && ([$load isSequential] || [$load isBlock]) && [$load getName] ne "nfa_tile"} {
+                    lappend found $inst
+                    break
+                }
+            }
+        }
+    }
+    return $found
+}
+
+for {set round 1} {$round <= $::env(ENGINE_LATE_ROUNDS)} {incr round} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master] || $master eq "nfa_tile" || [string match fakeram* $master]} continue
+        set total [expr {$total + [midway $pin]}]
+        incr count
+    }
+    set mean [expr {$total / $count}]
+
+    set lifted {}
+    set padded {}
+    set gone {}
+    foreach branch [late_candidates] {
+        if {$branch in $gone} continue
+        set registers [branch_registers $branch]
+        if {![llength $registers]} continue
+        set sum 0.0
+        foreach iterm $registers {
+            set sum [expr {$sum + [midway [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
+        }
+        set late [expr {$sum / [llength $registers] - $mean}]
+        if {$late < -$::env(ENGINE_LATE_TOLERANCE) && ![string match ICG* [[$branch getMaster] getName]]} {
+            lassign [$branch getLocation] x y
+            insert_buffer -buffer_cell $::env(ENGINE_EARLY_PAD) -load_pins [get_pins [$branch getName]/A] \
+                          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                          -buffer_name early_pad -net_name early_pad
+            lappend padded [format "%s %.1f ps (%s)" [$branch getName] $late [[[lindex $registers 0] getInst] getName]]
+            continue
+        }
+        if {$late <= $::env(ENGINE_LATE_TOLERANCE)} continue
+
+        set clock_pin [expr {[string match ICG* [[$branch getMaster] getName]] ? [$branch findITerm CLK] : [$branch findITerm A]}]
+        set lower_net [$clock_pin getNet]
+        set parent    NULL
+        foreach iterm [$lower_net getITerms] {
+            if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+        }
+        if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} continue
+        $clock_pin disconnect
+        $clock_pin connect [[$parent findITerm A] getNet]
+        lappend lifted [format "%s %.1f ps" [$branch getName] $late]
+        if {[llength [$lower_net getITerms]] == 1} {
+            lappend gone $parent
+            $parent setDoNotTouch 0
+            odb::dbInst_destroy $parent
+            odb::dbNet_destroy $lower_net
+        }
+    }
+    # A tile whose registers, at its pin plus its own insertion delay, arrive
+    # late loses the buffer that drives its pin alone. The pad buffers after
+    # global routing take back what that overshoots.
+    foreach tile $tiles {
+        set pin [$tile findITerm clk]
+        set late [expr {[midway [get_pins [$tile getName]/clk]] + $inside - $mean}]
+        if {$late <= $::env(ENGINE_LATE_TOLERANCE)} continue
+        set pin_net [$pin getNet]
+        set leaf NULL
+        foreach iterm [$pin_net getITerms] {
+            if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+        }
+        if {$leaf eq "NULL" || [$leaf isDoNotTouch] || [llength [$pin_net getITerms]] != 2
+            || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+        set upper_net [[$leaf findITerm A] getNet]
+        $pin disconnect
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $pin_net
+        $pin connect $upper_net
+        lappend lifted [format "%s %.1f ps" [$tile getName] $late]
+    }
+
+    if {![llength $lifted] && ![llength $padded]} break
+    puts "clock: round $round, [llength $lifted] late branches lifted: [join $lifted {, }]"
+    puts "clock: round $round, [llength $padded] early leaves padded: [join $padded {, }]"
+    estimate_wires placement
+}
+detailed_placement
 clock_figures clock
 
 # ---------------------------------------------------------------------------

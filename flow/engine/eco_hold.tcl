@@ -23,15 +23,19 @@ foreach corner $::env(CORNERS) {
 timing_figures routed
 
 # ---------------------------------------------------------------------------
-# Hold repair
+# Slew and hold repair
 # ---------------------------------------------------------------------------
 # The sign-off's extraction reads some hold paths up to 10 ps shorter than
 # this one, so every end under the ECO margin gets its delay cells here, on
-# the routed wires, with scan_en free for the shift hops.
+# the routed wires, with scan_en free for the shift hops. The scan_en tree,
+# repaired on global routes, left one net at 350 ps of slew against 320 ps
+# in the sign-off's extraction, so slew is repaired here first, on the
+# extracted wires and with the same margin.
 set scan_enable [get_ports scan_en]
 global_route -start_incremental
 
 unset_case_analysis $scan_enable
+repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_CAP_MARGIN)
 if {[worst_slack -min] < $::env(ENGINE_ECO_HOLD_MARGIN)} {
     unset_dont_use $::env(ENGINE_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ENGINE_ECO_HOLD_MARGIN) -hold_missed_only

@@ -124,6 +124,15 @@ export ENGINE_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 # other.
 export ENGINE_CLOCK_CLUSTER_SIZE := 40
 
+# After the tree is built, a gate or leaf whose registers arrive later than
+# the registers' mean by more than the tolerance (ps) takes its clock from
+# one level higher, a tile whose registers do loses its pin's own buffer,
+# and a leaf that arrives as much earlier gets a small pad buffer at its
+# input, a round at a time.
+export ENGINE_LATE_TOLERANCE := 15
+export ENGINE_LATE_ROUNDS    := 4
+export ENGINE_EARLY_PAD      := BUFx4f_ASAP7_75t_L
+
 # A tile clock pin that lies ahead of the registers by more than the tile's
 # own insertion delay and this tolerance (ps) gets a pad buffer after global
 # routing, a round at a time.
@@ -304,41 +313,3 @@ $(ENGINE_DIR)/views/$(ENGINE)_%.lib: $(ENGINE_DIR)/10_final.odb $(ENGINE_FLOW)/v
 
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEWS)
-
-# ---------------------------------------------------------------------------
-# Metal-only ECO on the routed engine: STATUS.HALT_SEEN
-# ---------------------------------------------------------------------------
-# The ECO starts from the final database that the rules above rebuild. The
-# nets that it reuses are found by their function of named registers.
-ECO_DIR  := $(ENGINE_DIR)/halt_seen
-ECO_BASE := $(ENGINE_DIR)/10_final
-ECO_GDS  := $(ECO_DIR)/$(ENGINE).gds
-ECO_REGISTERS := u_registers
-
-.PHONY: engine-eco
-engine-eco: $(ECO_GDS)
-
-$(ECO_DIR)/eco_nets.tcl: $(ECO_BASE).odb scripts/eco_nets.py
-	mkdir -p $(dir $@)
-	$(PYTHON) scripts/eco_nets.py --netlist $(ECO_BASE).v $(addprefix --lib ,$(ENGINE_LIBS)) --out $@ \
-	    --function "check={$(ECO_REGISTERS).state[0]} & ~{$(ECO_REGISTERS).state[1]} & ~{$(ECO_REGISTERS).state[2]}" \
-	    --function "status_read_select={$(ECO_REGISTERS).access_target[0]} & ~{$(ECO_REGISTERS).access_target[1]} & ~{$(ECO_REGISTERS).access_target[2]} & ~{$(ECO_REGISTERS).access_write}" \
-	    --function "halt={halt_stream}" \
-	    --function "reset={u_core_reset_sync.stage2}"
-
-$(ECO_DIR)/11_eco.odb: $(ECO_BASE).odb $(ENGINE_FLOW)/eco_halt_seen.tcl $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl $(ECO_DIR)/eco_nets.tcl
-	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(basename $@)) ECO_NETS=$(abspath $(ECO_DIR)/eco_nets.tcl) \
-	    $(call layout,$(ENGINE_FLOW)/eco_halt_seen.tcl,$(basename $@).log)
-
-$(ECO_DIR)/11_eco.odb: private export CORNERS      := SS FF
-$(ECO_DIR)/11_eco.odb: private export LIB_FILES_SS := $(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
-$(ECO_DIR)/11_eco.odb: private export LIB_FILES_FF := $(call liberty,$(ENGINE_VT),FF) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB_FF))
-$(ECO_DIR)/11_eco.odb: private export TILE_LIB_SS  := $(abspath $(ENGINE_TILE_LIB))
-$(ECO_DIR)/11_eco.odb: private export TILE_LIB_FF  := $(abspath $(ENGINE_TILE_LIB_FF))
-
-$(ECO_GDS): $(ECO_DIR)/11_eco.odb flow/gds.py $(ENGINE_TILE_GDS)
-	$(PYTHON) flow/gds.py --def $(ECO_DIR)/11_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(TECH_LEF) $(addprefix --lef ,$(ENGINE_LEFS) $(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))) \
-	    $(addprefix --gds ,$(call cell_gds,$(ENGINE_VT)) $(abspath $(ENGINE_TILE_GDS))) --abstract 'fakeram7_*' \
-	    --out $@ > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
-	tail -1 $(ECO_DIR)/gds.log
