@@ -234,6 +234,7 @@ ci-flow: tile-place tile-equivalence tile-check-floorplan check-floorplan-fails 
 -include flow/engine/engine.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/engine/eco.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off

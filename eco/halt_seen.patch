@@ -86,11 +86,11 @@ index 40bc949..075ec31 100644
  
 +  // Sticky halt flag, returned and cleared by the cycle that serves a
 +  // STATUS read. A halt in that cycle sets it again, so none is lost. The
-+  // APB side answers STATUS writes itself, so every STATUS access here is a
-+  // read.
++  // APB side answers STATUS writes itself, and the read term ties the
++  // clear to the access that returns the flag.
 +  logic status_served;
 +
-+  assign status_served = (state == CHECK) & is_status;
++  assign status_served = (state == CHECK) & is_status & ~access_write;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin

@@ -18,10 +18,12 @@ set_routing_layers \
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
-# The flag's flop stores the complement of its D on QN, so QN is the flag:
+# The flag's flop holds the flag itself, as the RTL's register does, and
+# drives its complement on QN:
 #   served   = CHECK & target STATUS & read, NOR of the decode's complements
-#   D        = NAND(~rst, halt | flag & ~served)
-#   rdata[5] = old D | served & flag, as AOI21 and an inverter
+#   kept     = halt | flag & ~served, as OAI21 of ~flag, served and ~halt
+#   D        = ~rst & kept, as NAND2 and an inverter
+#   rdata[5] = old D | served & flag, as AO21
 # A halt in the serving cycle keeps the flag, and the core reset clears it.
 
 # ---------------------------------------------------------------------------
@@ -90,18 +92,19 @@ proc spare {kind} {
 
 set flop      [spare flop0]
 set decode    [spare nor2_0]
-set keep      [spare ao21_0]
-set next      [spare nand2_0]
-set read_gate [spare aoi21_0]
-set not_served [spare inv_0]
-set read_out  [spare inv_1]
+set keep      [spare oai21_0]
+set next_low  [spare nand2_0]
+set next      [spare inv_0]
+set flag_gate [spare inv_1]
+set read_gate [spare ao21_0]
 
 # ---------------------------------------------------------------------------
 # Existing nets
 # ---------------------------------------------------------------------------
 # Each function is taken from the net of the right polarity with the fewest
-# inputs to its cone, which keeps the new paths short, and of those from
-# the net whose nearest pin lies closest to the island.
+# inputs to its cone, which keeps the new paths short, and of those from the
+# net whose pins and the island span the least, so that its new route stays
+# local and low.
 proc net_named {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -117,29 +120,37 @@ proc nearest_net {function polarity} {
         lassign $entry name found_polarity driver support
         if {$found_polarity != $polarity} continue
         set net [net_named $name]
+        lassign $target x_min y_min
+        lassign $target x_max y_max
         foreach iterm [$net getITerms] {
-            set rank [list $support [distance [centre [$iterm getInst]] $target]]
-            if {$best eq {} || [lindex $rank 0] < [lindex $best 1 0]
-                || ([lindex $rank 0] == [lindex $best 1 0] && [lindex $rank 1] < [lindex $best 1 1])} {
-                set best [list $net $rank]
-            }
+            lassign [centre [$iterm getInst]] x y
+            set x_min [expr {min($x_min, $x)}]
+            set x_max [expr {max($x_max, $x)}]
+            set y_min [expr {min($y_min, $y)}]
+            set y_max [expr {max($y_max, $y)}]
+        }
+        set rank [list $support [expr {$x_max - $x_min + $y_max - $y_min}]]
+        if {$best eq {} || [lindex $rank 0] < [lindex $best 1 0]
+            || ([lindex $rank 0] == [lindex $best 1 0] && [lindex $rank 1] < [lindex $best 1 1])} {
+            set best [list $net $rank]
         }
     }
     if {$best eq {}} { error "eco: no net computes $function at polarity $polarity" }
-    puts [format "eco: %s%s from net %s" [expr {$polarity ? "" : "~"}] $function [[lindex $best 0] getName]]
+    puts [format "eco: %s%s from net %s, %.1f um across with the island" [expr {$polarity ? "" : "~"}] $function \
+              [[lindex $best 0] getName] [expr {[lindex $best 1 1] / double([[ord::get_db_block] getDefUnits])}]]
     return [lindex $best 0]
 }
 
 set not_check    [nearest_net check 0]
 set not_read     [nearest_net status_read_select 0]
-set halt         [nearest_net halt 1]
+set not_halt     [nearest_net halt 0]
 set not_reset    [nearest_net reset 0]
-set flag         [[$flop findITerm QN] getNet]
+set not_flag     [[$flop findITerm QN] getNet]
 
 # ---------------------------------------------------------------------------
 # Connections
 # ---------------------------------------------------------------------------
-set touched [list $not_check $not_read $halt $not_reset $flag $old_data]
+set touched [list $not_check $not_read $not_halt $not_reset $not_flag $old_data]
 
 proc attach {inst pin net} {
     global touched
@@ -160,39 +171,40 @@ proc new_net {name} {
     return $net
 }
 
-foreach inst [list $decode $keep $next $read_gate $not_served $read_out] {
+set gates [list $decode $keep $next_low $next $flag_gate $read_gate]
+foreach inst $gates {
     $inst setDoNotTouch 0
 }
 
-set served      [new_net eco_halt_seen_served]
-set not_served_net [new_net eco_halt_seen_not_served]
-set kept        [new_net eco_halt_seen_kept]
-set flag_next   [new_net eco_halt_seen_next]
-set read_low    [new_net eco_halt_seen_read_n]
-set read_data   [new_net eco_halt_seen_read]
+set served     [new_net eco_halt_seen_served]
+set kept       [new_net eco_halt_seen_kept]
+set next_net_n [new_net eco_halt_seen_next_n]
+set next_net   [new_net eco_halt_seen_next]
+set flag       [new_net eco_halt_seen]
+set read_data  [new_net eco_halt_seen_read]
 
 attach $decode     A  $not_check
 attach $decode     B  $not_read
 attach $decode     Y  $served
-attach $not_served A  $served
-attach $not_served Y  $not_served_net
-attach $keep       A1 $flag
-attach $keep       A2 $not_served_net
-attach $keep       B  $halt
+attach $keep       A1 $not_flag
+attach $keep       A2 $served
+attach $keep       B  $not_halt
 attach $keep       Y  $kept
-attach $next       A  $not_reset
-attach $next       B  $kept
-attach $next       Y  $flag_next
-attach $flop       D  $flag_next
+attach $next_low   A  $not_reset
+attach $next_low   B  $kept
+attach $next_low   Y  $next_net_n
+attach $next       A  $next_net_n
+attach $next       Y  $next_net
+attach $flop       D  $next_net
+attach $flag_gate  A  $not_flag
+attach $flag_gate  Y  $flag
 attach $read_gate  A1 $served
 attach $read_gate  A2 $flag
 attach $read_gate  B  $old_data
-attach $read_gate  Y  $read_low
-attach $read_out   A  $read_low
-attach $read_out   Y  $read_data
+attach $read_gate  Y  $read_data
 attach $read_register D $read_data
 
-foreach inst [list $decode $keep $next $read_gate $not_served $read_out] {
+foreach inst $gates {
     $inst setDoNotTouch 1
 }
 

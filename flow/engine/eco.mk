@@ -1,0 +1,52 @@
+# ---------------------------------------------------------------------------
+# eco.mk: STATUS.HALT_SEEN as a metal-only ECO of the routed engine
+# ---------------------------------------------------------------------------
+
+# The ECO starts from the final database that engine.mk rebuilds. The nets
+# that it reuses are found by their function of named registers. Its
+# settings stay out of engine.mk, on which every engine stage depends.
+ENGINE_ECO_DIR  := $(ENGINE_DIR)/halt_seen
+ENGINE_ECO_BASE := $(ENGINE_DIR)/10_final
+ENGINE_ECO_GDS  := $(ENGINE_ECO_DIR)/$(ENGINE).gds
+ENGINE_ECO_REGISTERS := u_registers
+
+.PHONY: engine-eco
+engine-eco: $(ENGINE_ECO_GDS)
+
+$(ENGINE_ECO_DIR)/eco_nets.tcl: $(ENGINE_ECO_BASE).odb scripts/eco_nets.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco_nets.py --netlist $(ENGINE_ECO_BASE).v $(addprefix --lib ,$(ENGINE_LIBS)) --out $@ \
+	    --function "check={$(ENGINE_ECO_REGISTERS).state[0]} & ~{$(ENGINE_ECO_REGISTERS).state[1]} & ~{$(ENGINE_ECO_REGISTERS).state[2]}" \
+	    --function "status_read_select={$(ENGINE_ECO_REGISTERS).access_target[0]} & ~{$(ENGINE_ECO_REGISTERS).access_target[1]} & ~{$(ENGINE_ECO_REGISTERS).access_target[2]} & ~{$(ENGINE_ECO_REGISTERS).access_write}" \
+	    --function "halt={halt_stream}" \
+	    --function "reset={u_core_reset_sync.stage2}"
+
+$(ENGINE_ECO_DIR)/11_eco.odb: $(ENGINE_ECO_BASE).odb $(ENGINE_FLOW)/eco_halt_seen.tcl $(ENGINE_LOAD) $(ENGINE_FLOW)/figures.tcl $(ENGINE_ECO_DIR)/eco_nets.tcl
+	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(basename $@)) ECO_NETS=$(abspath $(ENGINE_ECO_DIR)/eco_nets.tcl) \
+	    $(call layout,$(ENGINE_FLOW)/eco_halt_seen.tcl,$(basename $@).log)
+
+$(ENGINE_ECO_DIR)/11_eco.odb: private export CORNERS      := SS FF
+$(ENGINE_ECO_DIR)/11_eco.odb: private export LIB_FILES_SS := $(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
+$(ENGINE_ECO_DIR)/11_eco.odb: private export LIB_FILES_FF := $(call liberty,$(ENGINE_VT),FF) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB_FF))
+$(ENGINE_ECO_DIR)/11_eco.odb: private export TILE_LIB_SS  := $(abspath $(ENGINE_TILE_LIB))
+$(ENGINE_ECO_DIR)/11_eco.odb: private export TILE_LIB_FF  := $(abspath $(ENGINE_TILE_LIB_FF))
+
+$(ENGINE_ECO_GDS): $(ENGINE_ECO_DIR)/11_eco.odb flow/gds.py $(ENGINE_TILE_GDS)
+	$(PYTHON) flow/gds.py --def $(ENGINE_ECO_DIR)/11_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(addprefix --lef ,$(ENGINE_LEFS) $(ENGINE_SRAM_LEF) $(abspath $(ENGINE_TILE_LEF))) \
+	    $(addprefix --gds ,$(call cell_gds,$(ENGINE_VT)) $(abspath $(ENGINE_TILE_GDS))) --abstract 'fakeram7_*' \
+	    --out $@ > $(ENGINE_ECO_DIR)/gds.log 2>&1 || (tail -20 $(ENGINE_ECO_DIR)/gds.log; exit 1)
+	tail -1 $(ENGINE_ECO_DIR)/gds.log
+
+# ---------------------------------------------------------------------------
+# Patched RTL, synthesized for the equivalence of the ECO
+# ---------------------------------------------------------------------------
+# The copy of the sources with the ECO's patch comes from eco/eco.mk.
+ENGINE_ECO_SYNTH := $(ENGINE_ECO_DIR)/synth/$(ENGINE).v
+ENGINE_ECO_RTL    = $(addprefix $(HALT_SEEN_DIR)/,$(ENGINE_RTL))
+
+.PHONY: engine-eco-synth
+engine-eco-synth: $(ENGINE_ECO_SYNTH)
+
+$(ENGINE_ECO_SYNTH): $(HALT_SEEN_DIR)/design.json $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_TILE_LIB)
+	$(call synthesize,$(ENGINE),$(ENGINE_ECO_RTL),$(ENGINE_SDC),$(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB)),$(ENGINE_ECO_DIR)/synth,)
