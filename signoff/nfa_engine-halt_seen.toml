@@ -1,18 +1,50 @@
 # ---------------------------------------------------------------------------
 # nfa_engine-halt_seen.toml: sign-off of the engine with STATUS.HALT_SEEN
 # ---------------------------------------------------------------------------
-# The engine of release 1.3. Its sources are the release 1.2 sources with
-# eco/halt_seen.patch applied, as make eco-halt-seen copies them.
-include = ["signoff/nfa_engine.limits.toml"]
+# The engine of release 1.3: release 1.2's routed engine with the metal-only
+# ECO of flow/engine/eco_halt_seen.tcl. Its sources are the release 1.2
+# sources with eco/halt_seen.patch applied, as make eco-halt-seen copies
+# them, and its synthesized netlist is that patched RTL synthesized again.
+include = ["signoff/nfa_engine.limits.toml", "flow/engine/bumps.toml", "signoff/nfa_engine.shared.toml"]
 name    = "nfa_engine-halt_seen"
 design  = "build/eco/halt_seen/design.json"
 
+[files]
+synth = "build/nfa_engine/halt_seen/synth/nfa_engine.v"
+def   = "build/nfa_engine/halt_seen/11_eco.def"
+gds   = "build/nfa_engine/halt_seen/nfa_engine.gds"
+
 # ---------------------------------------------------------------------------
-# Macros
+# Frozen base
 # ---------------------------------------------------------------------------
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["build/eco/halt_seen/tb/models/fakeram7_256x32.sv"]
+# Against release 1.2's final layout as make rebuilds it. The ECO rewires
+# spare cells and reroutes the nets that it touched on M1 to M7, so the
+# cells and their places, fill included, the pins, the outline, the clock
+# tree and the wires and vias from V7 up stay as they were.
+[frozen]
+start  = "build/nfa_engine/10_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO: spare cells of the read-data island are connected and only the touched nets are rerouted"
+
+# ---------------------------------------------------------------------------
+# Targets of the ECO
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 # ---------------------------------------------------------------------------
 # Mutants
