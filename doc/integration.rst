@@ -235,6 +235,20 @@ where it is odd; the table gives the longer.
 The scan shift simulation of the project (``make check-scan``) shifts a
 pattern through every chain of the final netlists of both levels.
 
+-------------------------------
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.2 both levels carry islands of spare cells for fixes in metal
+only: 22 islands in each tile (330 cells, 39.45 um2) and 13 in the engine
+(195 cells, 23.31 um2), about 1% of each level's cell area. Each island
+holds two scan flops, eight gates of seven kinds and two tie cells, with
+every input tied low. The spare flops are clocked by the tree and sit in
+the scan chains, so they appear in the chain lengths above and in the
+netlists, power and timing views. Their outputs are constant in functional
+mode, and the spare gates do not switch. The islands, their content and the
+way an ECO uses them are given in the Snaefell-NFA Specification, section 9.
+
 ---------
 Pin order
 ---------

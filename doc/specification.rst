@@ -619,18 +619,19 @@ STATES  Logic cells  Flops
 262 states come 15 cells under the estimate and 263 states 25 cells over it,
 so 262 was chosen. Note that the count does not rise evenly with the size.
 
-The top has 3,545 flops, 3,450 on ``clk`` and 95 on ``pclk``. The chains as
-stitched have the lengths below.
+The top has 3,545 flops, 3,450 on ``clk`` and 95 on ``pclk``. The spare
+flops of section 9 add 44 at the tile and 26 at the top (24 on ``clk``, 2 on
+``pclk``). The chains as stitched have the lengths below.
 
 =============  ===========================================  ===============
 Chain          Contents                                     Flops
 =============  ===========================================  ===============
-tile, 0 to 3   a quarter of the tile's flops                1,132 or 1,133
-top 0 to 15    one chain from each tile of a pair           2,264 or 2,266
-top 16         the top's ``clk`` flops                      1,149
-top 17         the top's ``clk`` flops                      1,151
-top 18         the top's ``clk`` flops                      1,150
-top 19         the top's ``pclk`` flops                     95
+tile, 0 to 3   a quarter of the tile's 4,574 flops          1,143 or 1,144
+top 0 to 15    one chain from each tile of a pair           2,286 or 2,288
+top 16         the top's ``clk`` flops                      1,157
+top 17         the top's ``clk`` flops                      1,159
+top 18         the top's ``clk`` flops                      1,158
+top 19         the top's ``pclk`` flops                     97
 =============  ===========================================  ===============
 
 The kit's scan flop has only a QN output, so every flop inverts the shifted
@@ -943,13 +944,15 @@ which covers the added register. The stream does not use this path, so the
 latency of section 4 is unchanged.
 
 The register block captures the read data in ``response_rdata`` at the last
-edge of that wait. Every tile's class register and read register are loaded
-at least two edges before it and hold at the edge before it, because all
-SRAMs read the access's address or the last issued byte and all tiles read
-the access's word. The constraints therefore give the paths from these
-registers to ``response_rdata`` two cycles for setup. The project's own check
+edge of that wait. The window's one-hot selects ``class_read`` and
+``config_read`` are loaded at the end of the check cycle, and every tile's
+class register and read register at least two edges before the capture.
+All of them hold at the edge before it, because all SRAMs read the access's
+address or the last issued byte and all tiles read the access's word. The
+constraints therefore give the paths from these registers to
+``response_rdata`` two cycles for setup. The project's own check
 ``check-read-window`` binds a monitor into the register block that fails a
-capture if any of the sixteen registers changed at the edge before it. It
+capture if any of these registers changed at the edge before it. It
 runs in the nine testbench runs that make class or tile reads, and it also
 fails if a run captures no read.
 
@@ -1115,6 +1118,64 @@ The tile is analysed on its own from its M7 pins. The IR map of each of the
 eight placements adds the top's drop at that tile's pins to the tile's own
 map, and the worst point of each is compared with the 2.4% total. The results
 are given in section 8.2.
+
+-----------
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a later fix can be made
+in metal only. Each island is placed after the first global placement, at
+the centroid of a share of the registers of the logic that is most likely to
+change, and detailed placement then puts it on legal sites beside that
+logic. The content of one island is listed below.
+
+=========================  =====  ===========================================
+Cell                       Count  Connection as placed
+=========================  =====  ===========================================
+``SDFHx1_ASAP7_75t_R``     2      D tied low, clock from the port, in a chain
+``NAND2x1_ASAP7_75t_R``    2      inputs tied low
+``NOR2x1_ASAP7_75t_R``     2      inputs tied low
+``INVx1_ASAP7_75t_R``      2      input tied low
+``AOI21x1_ASAP7_75t_R``    1      inputs tied low
+``OAI21x1_ASAP7_75t_R``    1      inputs tied low
+``AOI22x1_ASAP7_75t_R``    1      inputs tied low
+``AO21x1_ASAP7_75t_R``     1      inputs tied low
+``BUFx2_ASAP7_75t_R``      1      input tied low
+``TIELOx1_ASAP7_75t_R``    2      each ties half of the island's inputs
+=========================  =====  ===========================================
+
+One island holds 15 cells and 1.79 um2. The gates and tie cells are marked
+``dont_touch``, so no repair step removes or resizes them, and their outputs
+are left open. The spare flops are left free, so the clock tree builder
+clocks them like any other register, and the scan stitching puts them into
+the chain of their clock domain. Their outputs are constant in functional
+mode, and the gates do not switch, so the spares add only the flops' clock
+power. The islands of each level are listed below.
+
+======  =========================================  =======  =====  =======
+Level   Beside                                     Islands  Cells  um2
+======  =========================================  =======  =====  =======
+tile    update logic (``u_update.active``)         10       150    17.93
+tile    repetition units (``u_update.g_unit``)     4        60     7.17
+tile    match logic (``u_match``)                  8        120    14.34
+engine  APB slave (``u_apb``), on ``pclk``         1        15     1.79
+engine  read-data register ``response_rdata``      1        15     1.79
+engine  core registers (``u_registers``)           1        15     1.79
+engine  halt control at the inside corner          1        15     1.79
+engine  match queue (``u_queue``)                  1        15     1.79
+engine  each tile's spine region                   8        120    14.35
+======  =========================================  =======  =====  =======
+
+The tile has 22 islands (330 cells, 39.45 um2) and the engine 13 (195 cells,
+23.31 um2), about 1% of each level's standard-cell area. The outlines,
+channels and grid are those of release 1.1.
+
+An ECO uses the spares nearest the logic that it changes. It disconnects a
+spare's inputs from the tie net, connects them and the spare's output to the
+nets of the new function, and reroutes only the nets that it touched. No
+cell is added, removed, moved or resized, so the base layers stay as made.
+A spare flop keeps its clock, scan enable and chain position, and only its
+D input and the loads of its output change.
 
 -------
 Targets
