@@ -255,8 +255,10 @@ signoff-tile: tile-gds tile-views
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/nfa_engine.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-engine
+# The ECO engine is signed off after the base levels that it starts from.
+signoff: signoff-engine signoff-eco
 	$(MAKE) own-checks
+	$(MAKE) own-checks-eco
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -266,9 +268,10 @@ signoff: signoff-engine
 # constraint checks of the placed tile and the synthesized top.
 ci: ci-function ci-flow ci-early
 
-ci-function:
+ci-function: eco-halt-seen
 	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_$(TILE)
 	$(SIGNOFF) run signoff/nfa_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_nfa_engine
+	$(SIGNOFF) run signoff/nfa_engine-halt_seen.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_nfa_engine-halt_seen
 
 ci-early: tile-place tile-views engine-synth
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_PLACED).def --out $(SIGNOFF_OUT)/ci_$(TILE).early

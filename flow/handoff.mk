@@ -30,7 +30,7 @@ HANDOFF_FILES = $(foreach level,$(TILE) $(ENGINE), \
 
 .PHONY: handoff handoff-views handoff-ir handoff-model-timing check-abstract-fails
 
-handoff:              handoff-views handoff-ir
+handoff:              handoff-views handoff-ir handoff-eco
 handoff-views:        $(HANDOFF_FILES)
 handoff-model-timing: $(HANDOFF)/model_timing.rpt
 
@@ -238,3 +238,66 @@ $(HANDOFF)/model_timing.rpt: $(HANDOFF_MODEL_FIGURES) scripts/compare_models.py
 # carried along
 handoff-ir: | $(HANDOFF_ENGINE)
 	$(IR_MAP) --out $(HANDOFF_ENGINE)/ir
+
+# ---------------------------------------------------------------------------
+# The engine after the metal-only ECO
+# ---------------------------------------------------------------------------
+# Release 1.3's engine gets views of its own, in a folder of its own, by the
+# same scripts as the base engine: the tile's views stay those of release
+# 1.2, and the engine's pins and outline are the base's.
+HANDOFF_ECO       := $(HANDOFF)/$(ENGINE)-halt_seen
+HANDOFF_ECO_FINAL := $(ENGINE_ECO_DIR)/11_eco
+SIGNED_ECO         = $(BUILD)/signoff/$(ENGINE)-halt_seen
+HANDOFF_ECO_FILES  = $(HANDOFF_ECO)/$(ENGINE).gds $(HANDOFF_ECO)/$(ENGINE).lef $(HANDOFF_ECO)/$(ENGINE).v \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO)/$(ENGINE)_$(corner).lib) \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO)/$(ENGINE)_$(corner).spef) \
+                     $(HANDOFF_ECO)/$(ENGINE)_func.sdc $(HANDOFF_ECO)/$(ENGINE)_shift.sdc $(HANDOFF_ECO)/$(ENGINE)_pins.csv
+
+.PHONY: handoff-eco
+handoff-eco: $(HANDOFF_ECO_FILES)
+
+$(HANDOFF_ECO):
+	mkdir -p $@
+
+$(HANDOFF_ECO)/$(ENGINE).gds: $(ENGINE_ECO_GDS) | $(HANDOFF_ECO)
+	cp $< $@
+
+$(HANDOFF_ECO)/$(ENGINE).v: $(HANDOFF_ECO_FINAL).odb | $(HANDOFF_ECO)
+	cp $(HANDOFF_ECO_FINAL).v $@
+
+$(HANDOFF_ECO)/$(ENGINE)_%.spef: $(HANDOFF_ECO_FINAL).odb | $(HANDOFF_ECO)
+	cp $(SIGNED_ECO)/parasitics/$(call kit_corner,$*).spef $@
+
+$(HANDOFF_ECO)/$(ENGINE)_func.sdc: $(HANDOFF_ECO_FINAL).odb $(call HANDOFF_SDC_func,$(ENGINE)) flow/handoff/constraints.tcl \
+                                   $(HANDOFF_TILE)/$(TILE)_ss.lib $(HANDOFF_TILE)/$(TILE)_ff.lib | $(HANDOFF_WORK) $(HANDOFF_ECO)
+	$(call handoff_constraints,$(ENGINE),func,$(HANDOFF_ECO_FINAL),HANDOFF_ENGINE_LIBS)
+
+$(HANDOFF_ECO)/$(ENGINE)_shift.sdc: $(HANDOFF_ECO_FINAL).odb $(call HANDOFF_SDC_shift,$(ENGINE)) flow/handoff/constraints.tcl \
+                                    $(HANDOFF_TILE)/$(TILE)_ss.lib $(HANDOFF_TILE)/$(TILE)_ff.lib | $(HANDOFF_WORK) $(HANDOFF_ECO)
+	$(call handoff_constraints,$(ENGINE),shift,$(HANDOFF_ECO_FINAL),HANDOFF_ENGINE_LIBS)
+
+$(HANDOFF_ECO)/$(ENGINE)_pins.csv: $(HANDOFF_ECO_FINAL).odb $(HANDOFF_ECO)/$(ENGINE)_func.sdc \
+                                   $(HANDOFF_ECO)/$(ENGINE)_shift.sdc flow/handoff/pin_order.tcl
+	STAGE_IN=$(abspath $(HANDOFF_ECO_FINAL).odb) PIN_ORDER=$(abspath $@) \
+	MODE_SDCS="func $(abspath $(HANDOFF_ECO)/$(ENGINE)_func.sdc) shift $(abspath $(HANDOFF_ECO)/$(ENGINE)_shift.sdc)" \
+	    $(call layout,flow/handoff/pin_order.tcl,$(HANDOFF_WORK)/$(ENGINE)-halt_seen_pins.log)
+	grep '^pins:' $(HANDOFF_WORK)/$(ENGINE)-halt_seen_pins.log
+
+$(HANDOFF_ECO)/$(ENGINE).lef: $(HANDOFF_ECO_FINAL).odb $(HANDOFF_ECO)/$(ENGINE)_pins.csv \
+                              flow/handoff/abstract.tcl scripts/check_abstract.py | $(HANDOFF_WORK)
+	STAGE_IN=$(abspath $(HANDOFF_ECO_FINAL).odb) STOCK_ABSTRACT=$(abspath $(HANDOFF_WORK)/$(ENGINE)-halt_seen_stock.lef) \
+	ABSTRACT=$(abspath $@) $(call layout,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/$(ENGINE)-halt_seen_abstract.log)
+	grep '^abstract:' $(HANDOFF_WORK)/$(ENGINE)-halt_seen_abstract.log
+	$(PYTHON) scripts/check_abstract.py --lef $@ --def $(HANDOFF_ECO_FINAL).def --pins $(HANDOFF_ECO)/$(ENGINE)_pins.csv \
+	    $(HANDOFF_EDGES_$(ENGINE)) --supply-layer $(HANDOFF_SUPPLY_$(ENGINE))
+
+$(HANDOFF_ECO)/$(ENGINE)_%.lib: $(HANDOFF_ECO_FINAL).odb $(ENGINE_FLOW)/views.tcl $(HANDOFF_WORK)/$(ENGINE)_views.sdc \
+                                $(HANDOFF_TILE)/$(TILE)_%.lib $(HANDOFF_TILE)/$(TILE).lef | $(HANDOFF_ECO)
+	mkdir -p $(HANDOFF_WORK)/halt_seen
+	STAGE_IN=$(abspath $(HANDOFF_ECO_FINAL).odb) SPEF=$(abspath $(HANDOFF_ECO_FINAL).spef) \
+	VIEW_DIR=$(abspath $(HANDOFF_WORK)/halt_seen) CORNER=$(call kit_corner,$*) SDC=$(abspath $(HANDOFF_WORK)/$(ENGINE)_views.sdc) \
+	ENGINE_THREADS=4 CELL_LEFS="$(ENGINE_LEFS)" LIB_FILES="$(call liberty,$(ENGINE_VT),$(call kit_corner,$*))" \
+	MACRO_LEFS="$(ENGINE_SRAM_LEF) $(abspath $(HANDOFF_TILE)/$(TILE).lef)" \
+	MACRO_LIBS="$(ENGINE_SRAM_LIB) $(abspath $(HANDOFF_TILE)/$(TILE)_$*.lib)" \
+	    $(call layout,$(ENGINE_FLOW)/views.tcl,$(HANDOFF_WORK)/halt_seen/$(ENGINE)_$*_lib.log)
+	mv $(HANDOFF_WORK)/halt_seen/$(ENGINE)_$(call kit_corner,$*).lib $@

@@ -18,13 +18,13 @@ gds   = "build/nfa_engine/halt_seen/nfa_engine.gds"
 # Frozen base
 # ---------------------------------------------------------------------------
 # Against release 1.2's final layout as make rebuilds it. The ECO rewires
-# spare cells and reroutes the nets that it touched on M1 to M7, so the
-# cells and their places, fill included, the pins, the outline, the clock
-# tree and the wires and vias from V7 up stay as they were.
+# spare cells and reroutes the nets that it touched, which land on M1 to M6,
+# so the cells and their places, fill included, the pins, the outline, the
+# clock tree and the wires and vias from V6 up stay as they were.
 [frozen]
 start  = "build/nfa_engine/10_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO: spare cells of the read-data island are connected and only the touched nets are rerouted"
 
 # ---------------------------------------------------------------------------

@@ -50,3 +50,27 @@ engine-eco-synth: $(ENGINE_ECO_SYNTH)
 
 $(ENGINE_ECO_SYNTH): $(HALT_SEEN_DIR)/design.json $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_TILE_LIB)
 	$(call synthesize,$(ENGINE),$(ENGINE_ECO_RTL),$(ENGINE_SDC),$(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB)),$(ENGINE_ECO_DIR)/synth,)
+
+# ---------------------------------------------------------------------------
+# Sign-off and own checks of the ECO engine
+# ---------------------------------------------------------------------------
+# The ECO is signed off after the base engine, whose final layout it
+# starts from. The own checks run on the ECO's netlist and parasitics as
+# its sign-off exported them (flat timing and skew with the tiles, scan
+# shift, known control outputs), and on the patched sources (read window,
+# control outputs of the RTL).
+HALT_SEEN_SIGNED = $(BUILD)/signoff/$(ENGINE)-halt_seen
+HALT_SEEN_RTL    = $(addprefix $(HALT_SEEN_DIR)/,$(CHECK_RTL))
+HALT_SEEN_MODEL  = $(addprefix $(HALT_SEEN_DIR)/,$(SRAM_MODEL))
+
+.PHONY: signoff-eco own-checks-eco
+
+signoff-eco: engine-eco engine-eco-synth eco-halt-seen signoff-engine
+	$(SIGNOFF) run signoff/nfa_engine-halt_seen.toml $(SIGNOFF_FLAGS)
+
+own-checks-eco:
+	$(MAKE) check-flat-timing scan-engine xcheck-netlist SIGNED_ENGINE=$(HALT_SEEN_SIGNED) \
+	    FLAT_DIR=$(BUILD)/flat_halt_seen SCAN_DIR=$(BUILD)/scan_halt_seen XCHECK_DIR=$(BUILD)/xcheck_halt_seen
+	$(MAKE) check-read-window xcheck-rtl CHECK_RTL="$(HALT_SEEN_RTL)" SRAM_MODEL="$(HALT_SEEN_MODEL)" \
+	    READ_WINDOW_TB="$(HALT_SEEN_MODEL) $(HALT_SEEN_DIR)/tb/nfa_engine_tb.sv $(HALT_SEEN_DIR)/tb/read_window_check.sv" \
+	    READ_WINDOW_DIR=$(BUILD)/read_window_halt_seen XCHECK_DIR=$(BUILD)/xcheck_halt_seen
