@@ -249,6 +249,16 @@ netlists, power and timing views. Their outputs are constant in functional
 mode, and the spare gates do not switch. The islands, their content and the
 way an ECO uses them are given in the Snaefell-NFA Specification, section 9.
 
+Release 1.3 is release 1.2's engine with one metal-only ECO, which adds
+``STATUS.HALT_SEEN`` from the spares of the island beside the read-data
+register. Against release 1.2 it changes the masks M1 to M6 and V1 to V5
+of the engine. The front-end layers, the contacts, V6 to V8 and M7 to M9,
+the tile and every cell place, the pins, the outline and the clock tree are
+those of release 1.2, so the engine's LEF is unchanged. ``make handoff``
+writes the views of the ECO engine into ``build/handoff/nfa_engine-halt_seen/``
+under the same file names as the base engine's. Its netlist, Liberty, SPEF
+and SDC replace those of release 1.2 at the chip level.
+
 ---------
 Pin order
 ---------

@@ -474,6 +474,14 @@ clock pins, so the skew across the longest chain hop stays small. Each SRAM
 clock pin has a buffer of its own beside it, which the tree balances as a
 register of the register tree, instead of hanging on the tiles' macro tree.
 
+The tree builder balances the branches behind clock gates only coarsely.
+After it, the engine's flow evens the tree out in up to four rounds. A gate
+or leaf buffer whose registers arrive more than 15 ps after the mean of the
+top's registers takes its clock from the net one level higher, a tile whose
+registers arrive that late loses the buffer that drives its pin alone, and
+a leaf buffer whose registers arrive more than 15 ps early gets a BUFx4f at
+its input. Tile pins that come out early are padded after global routing.
+
 The skew that the 100 ps target holds is measured between every launching
 and capturing register pair of both levels, from the flat timing of both
 levels' final netlists and extracted parasitics, at SS and at FF. It is the
@@ -1123,6 +1131,9 @@ are given in section 8.2.
 Spare cells
 -----------
 
+Islands
+~~~~~~~
+
 Both levels carry islands of spare cells, so that a later fix can be made
 in metal only. Each island is placed after the first global placement, at
 the centroid of a share of the registers of the logic that is most likely to
@@ -1176,6 +1187,48 @@ nets of the new function, and reroutes only the nets that it touched. No
 cell is added, removed, moved or resized, so the base layers stay as made.
 A spare flop keeps its clock, scan enable and chain position, and only its
 D input and the loads of its output change.
+
+First metal-only ECO
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``STATUS.HALT_SEEN`` (Snaefell-NFA Interface, section 6)
+to release 1.2's routed engine in metal only. The RTL, model and testbench
+change is the patch ``eco/halt_seen.patch``, which make applies to a copy of
+the sources, so that ``rtl/`` still rebuilds release 1.2. The flag is one
+register in the core registers: ``halt_seen`` takes ``halt | halt_seen &
+~served`` and resets with the core, where ``served`` is the check cycle of a
+``STATUS`` read, and ``STATUS[5]`` returns it.
+
+The ECO stage (``flow/engine/eco_halt_seen.tcl``) runs on the engine's final
+database as make rebuilds it. It takes the island nearest
+``response_rdata[5]`` (``read_data_0``, 12.4 um from it) and connects seven
+of its cells as listed below. The flop keeps the flag in the polarity of the
+RTL's register, so the equivalence check pairs the two.
+
+=======================  ==========================  ==============================================
+Spare                    Function                    Inputs
+=======================  ==========================  ==============================================
+``nor2_0``               ``served``                  complements of the check state and of a STATUS read
+``oai21_0``              ``halt | flag & ~served``   complement of the flag (QN), ``served``, complement of the halt
+``nand2_0``, ``inv_0``   D of the flag               complement of the core reset, the term above
+``flop0``                the flag                    scan chain and clock as placed
+``inv_1``                the flag                    QN of ``flop0``
+``ao21_0``               D of ``response_rdata[5]``  ``served``, the flag, the register's old D
+=======================  ==========================  ==============================================
+
+The nets that the gates read are found by their function of named
+registers (``scripts/eco_nets.py``, checked over every value of each net's
+support): the check state and the ``STATUS`` target from the register
+block's ``state`` and ``access_target``, the read from ``access_write``, the
+halt from ``halt_stream`` and the core reset from the reset synchronizer. Of
+the nets that compute a function, the one with the fewest inputs to its
+cone and the smallest span with the island is taken. Only the 14 nets whose
+pins changed lose their wires, and global and detailed routing redo them.
+No cell is added, removed, moved or resized. The rerouted nets lie on M1 to
+M6, so release 1.3 changes the masks M1 to M6 and V1 to V5 against release
+1.2, and every other layer, the cells and fill, the pins and the clock tree
+stay as they were. Its own sign-off configuration (``nfa_engine-halt_seen``)
+holds it to that with a ``[frozen]`` table.
 
 -------
 Targets

@@ -54,7 +54,7 @@ SIGNOFF_ITEMS = {
 }
 
 
-def signoff_excerpt(folder, level):
+def signoff_excerpt(folder, level, extra=()):
     report = json.loads(need(Path(folder) / "report.json").read_text())
     lines = [f"verdict: {report['verdict']}"]
     figures = report.get("figures", {})
@@ -64,7 +64,7 @@ def signoff_excerpt(folder, level):
     for name, check in checks.items():
         lines.append(f"{check.get('status', '?').upper():<5} {name}")
     lines.append("")
-    for name, wanted in SIGNOFF_ITEMS.items():
+    for name, wanted in list(SIGNOFF_ITEMS.items()) + [(name, None) for name in extra]:
         check = checks.get(name)
         if check is None:
             raise InputError(f"{level}: no {name} check in the report")
@@ -84,7 +84,7 @@ def own_checks_excerpt(build):
     lines = []
     for run in ["func-SS", "func-FF", "shift-SS", "shift-FF"]:
         text = need(build / "flat" / f"{run}.log").read_text().splitlines()
-        lines += pick(text, r"^flat: \w+ \w+ (setup WNS|clk (setup|hold) skew|clk arrival)", f"flat timing of {run}")
+        lines += pick(text, r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew|clk arrival)", f"flat timing of {run}")
     paths = need(build / "flat" / "func-SS.paths").read_text()
     start = paths.find("Chain hop from g_tile[3]")
     end = paths.find("Chain hop from g_tile[4]")
@@ -100,6 +100,25 @@ def own_checks_excerpt(build):
     for view in ["rtl", "netlist"]:
         lines += [f"{view}: " + line for line in
                   pick(need(build / "xcheck" / view / "xcheck.log").read_text().splitlines(), r"^XCHECK", "reset-state result")]
+    for log in sorted(need(build / "read_window").glob("test=*.log")):
+        lines += [f"{log.stem}: " + line for line in pick(log.read_text().splitlines(), r"^READ WINDOW", "read window")]
+    return lines
+
+
+def eco_checks_excerpt(build):
+    build = Path(build)
+    lines = []
+    for run in ["func-SS", "func-FF", "shift-SS", "shift-FF"]:
+        text = need(build / "flat_halt_seen" / f"{run}.log").read_text().splitlines()
+        lines += pick(text, r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew)", f"flat timing of {run}")
+    lines += [""] + pick(need(build / "scan_halt_seen" / "engine" / "shift.log").read_text().splitlines(), r"^SCAN",
+                         "scan shift of the ECO engine")
+    for view in ["rtl", "netlist"]:
+        lines += [f"{view}: " + line for line in
+                  pick(need(build / "xcheck_halt_seen" / view / "xcheck.log").read_text().splitlines(), r"^XCHECK",
+                       "reset-state result")]
+    for log in sorted((build / "read_window_halt_seen").glob("test=*.log")):
+        lines += [f"{log.stem}: " + line for line in pick(log.read_text().splitlines(), r"^READ WINDOW", "read window")]
     return lines
 
 
@@ -153,10 +172,18 @@ def main():
                                  lambda: signoff_excerpt(signoff / "nfa_tile", "nfa_tile")),
         "signoff-nfa_engine.txt": ("Sign-off report of nfa_engine", [signoff / "nfa_engine/report.json"],
                                    lambda: signoff_excerpt(signoff / "nfa_engine", "nfa_engine")),
+        "signoff-nfa_engine-halt_seen.txt": ("Sign-off report of the ECO engine nfa_engine-halt_seen",
+                                             [signoff / "nfa_engine-halt_seen/report.json"],
+                                             lambda: signoff_excerpt(signoff / "nfa_engine-halt_seen", "nfa_engine-halt_seen",
+                                                                     ["frozen", "equiv"])),
+        "own-checks-halt_seen.txt": ("Own checks of the ECO engine",
+                                     [build / folder for folder in ["flat_halt_seen", "scan_halt_seen", "xcheck_halt_seen",
+                                                                    "read_window_halt_seen"]],
+                                     lambda: eco_checks_excerpt(build)),
         "gatesim-final.txt": ("Power virus and BIST on the engine's final netlist", [signoff / "nfa_engine/gatesim/final"],
                               lambda: gatesim_excerpt(signoff / "nfa_engine/gatesim/final")),
         "own-checks.txt": ("Own checks of the final layouts",
-                           [build / folder for folder in ["flat", "targets", "ir", "scan", "xcheck"]],
+                           [build / folder for folder in ["flat", "targets", "ir", "scan", "xcheck", "read_window"]],
                            lambda: own_checks_excerpt(build)),
         "ir-worst-nodes.txt": ("IR maps: placements and the ten worst nodes of each level", [summary],
                                lambda: ir_excerpt(summary)),
