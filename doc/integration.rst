@@ -73,13 +73,13 @@ its cells. The chip's drop up to the bumps is not part of this budget. The
 figures of the release run are listed below, at the virus power and 0.7 V.
 
 ==================================  =====  ============================
-Rail and level                      Limit  Worst drop (release run R5)
+Rail and level                      Limit  Worst drop (release run R6)
 ==================================  =====  ============================
-Tile alone, VSS                     0.8%   0.27% (1.87 mV)
-Tile alone, VDD                     0.8%   0.19% (1.32 mV)
-Engine alone, VDD                   1.6%   0.85% (5.93 mV)
-Engine alone, VSS                   1.6%   1.06% (7.42 mV)
-Worst placement, both levels added  2.4%   1.03% (7.18 mV), tile 6, VSS
+Tile alone, VSS                     0.8%   0.20% (1.38 mV)
+Tile alone, VDD                     0.8%   0.21% (1.45 mV)
+Engine alone, VDD                   1.6%   0.85% (5.95 mV)
+Engine alone, VSS                   1.6%   1.15% (8.06 mV)
+Worst placement, both levels added  2.4%   1.02% (7.13 mV), tile 6, VSS
 ==================================  =====  ============================
 
 ``make handoff`` writes the map of each placement into
@@ -222,15 +222,16 @@ listed below.
 =============  =================================  ======  ==========  ==============
 Chain          Contents                           Flops   Clock       Polarity
 =============  =================================  ======  ==========  ==============
-0 to 15        one chain of each tile of a pair   2,266   ``clk``     not inverting
-16             top registers                      1,149   ``clk``     inverting
-17             top registers                      1,151   ``clk``     inverting
-18             top registers                      1,150   ``clk``     not inverting
-19             APB registers                      95      ``pclk``    inverting
+0 to 15        one chain of each tile of a pair   2,288   ``clk``     not inverting
+16             top registers                      1,157   ``clk``     inverting
+17             top registers                      1,159   ``clk``     inverting
+18             top registers                      1,158   ``clk``     not inverting
+19             APB registers                      97      ``pclk``    inverting
 =============  =================================  ======  ==========  ==============
 
-Chains 0 to 15 hold 2,264 flops where their number is even and 2,266
-where it is odd; the table gives the longer.
+Chains 0 to 15 hold 2,286 flops where their number is even and 2,288
+where it is odd; the table gives the longer. The lengths include the spare
+flops of both levels.
 
 The scan shift simulation of the project (``make check-scan``) shifts a
 pattern through every chain of the final netlists of both levels.
@@ -355,25 +356,25 @@ into ``build/handoff/model_timing.rpt``, one row for each mode, corner,
 check and group of paths, and fails where a path across a tile's boundary
 differs by more than 10 ps. The margin stays below the 15 ps of hold margin
 that the engine's repair keeps. Paths inside a tile are hidden by the model
-and are not compared. The worst slacks of the functional mode in the release run R5 are listed
+and are not compared. The worst slacks of the functional mode in the release run R6 are listed
 below; the shift mode gives the same hold figures. The largest difference
-is 2.2 ps. The record of the comparison is ``runs/m1-models.rst``.
+is 2.0 ps. The record of the comparison is ``runs/m1-models.rst``.
 
 ======  =====  ================  ==========  =========  ===============
 Corner  Check  Paths             Model (ps)  Flat (ps)  Difference (ps)
 ======  =====  ================  ==========  =========  ===============
-SS      setup  chain hops        +299.3      +301.5     -2.2
-SS      setup  into the tiles    +82.0       +81.4      +0.6
-SS      setup  out of the tiles  +91.8       +92.9      -1.1
-SS      hold   chain hops        +308.7      +309.0     -0.3
-SS      hold   into the tiles    +130.7      +131.7     -1.0
-SS      hold   out of the tiles  +75.2       +74.2      +1.0
-FF      setup  chain hops        +624.4      +624.7     -0.3
-FF      setup  into the tiles    +418.9      +418.5     +0.4
-FF      setup  out of the tiles  +374.6      +374.9     -0.3
-FF      hold   chain hops        +134.4      +134.5     -0.1
-FF      hold   into the tiles    +44.0       +44.3      -0.3
-FF      hold   out of the tiles  +24.7       +24.7      0.0
+SS      setup  chain hops        +246.3      +248.3     -2.0
+SS      setup  into the tiles    +99.3       +99.3      0.0
+SS      setup  out of the tiles  +96.4       +96.7      -0.3
+SS      hold   chain hops        +318.4      +318.2     +0.2
+SS      hold   into the tiles    +104.8      +104.9     -0.1
+SS      hold   out of the tiles  +55.9       +56.0      -0.1
+FF      setup  chain hops        +596.7      +597.8     -1.1
+FF      setup  into the tiles    +399.8      +399.7     +0.1
+FF      setup  out of the tiles  +390.1      +390.2     -0.1
+FF      hold   chain hops        +136.5      +136.3     +0.2
+FF      hold   into the tiles    +36.3       +36.3      0.0
+FF      hold   out of the tiles  +18.1       +18.1      0.0
 ======  =====  ================  ==========  =========  ===============
 
 -------------------------------

@@ -27,13 +27,19 @@ review finding or a failing test, and the change is recorded with it.
 Release
 ~~~~~~~
 
-Release 1.1 is the design and flow of commit c456f39. Both levels give
-SIGNOFF PASS in its release run R5, a whole sign-off of both levels from a
+Release 1.2 is the design and flow of commit 3b4a65c. Both levels give
+SIGNOFF PASS in its release run R6, a whole sign-off of both levels from a
 clean checkout followed by the project's own checks and the hand-off views.
-Commits after it change only documents, run records and the default run of
-the excerpt target. Against release 1.0 (commit 0c9168e, release run R4),
-release 1.1 adds M5 straps over the engine's SRAM channels and a testbench
-check that the match stream is work-conserving.
+Against release 1.1 (commit c456f39, release run R5), it keeps the RTL and
+adds the spare cells of section 9, the two-cycle read-back of section 7.6
+and the tree step of section 5.1. Release 1.1 had added M5 straps over the
+engine's SRAM channels and a testbench check that the match stream is
+work-conserving.
+
+Release 1.3 adds ``STATUS.HALT_SEEN`` to release 1.2's routed engine as a
+metal-only ECO (section 9.2), with the RTL change as a patch that make
+applies to a copy of the sources. It is not yet released: its release run
+has not been made.
 
 Data flow
 ~~~~~~~~~
@@ -499,17 +505,17 @@ The clock figures of both levels are listed below.
 ==========================================  ===================  ===========================
 Figure                                      Value                Source
 ==========================================  ===================  ===========================
-Tile port registers' mean insertion, SS     184.8 ps             sign-off of the routed tile
-Tile port registers' mean insertion, TT     134.9 ps             sign-off of the routed tile
-Tile port registers' mean insertion, FF     107.8 ps             sign-off of the routed tile
-Tile port register skew, SS                 13.7 ps (limit 50)   sign-off of the routed tile
-Skew between register pairs, SS             91.8 ps (limit 100)  flat timing of both levels
-Skew between register pairs, FF             60.1 ps (limit 100)  flat timing of both levels
-Arrival spread midway, SS, for information  59.1 ps              flat timing of both levels
-Arrival spread midway, FF, for information  40.0 ps              flat timing of both levels
+Tile port registers' mean insertion, SS     175.0 ps             sign-off of the routed tile
+Tile port registers' mean insertion, TT     129.4 ps             sign-off of the routed tile
+Tile port registers' mean insertion, FF     104.5 ps             sign-off of the routed tile
+Tile port register skew, SS                 15.8 ps (limit 50)   sign-off of the routed tile
+Skew between register pairs, SS             97.9 ps (limit 100)  flat timing of both levels
+Skew between register pairs, FF             69.5 ps (limit 100)  flat timing of both levels
+Arrival spread midway, SS, for information  67.9 ps              flat timing of both levels
+Arrival spread midway, FF, for information  49.5 ps              flat timing of both levels
 ==========================================  ===================  ===========================
 
-The figures are those of the release run R5.
+The figures are those of the release run R6.
 
 Resets
 ~~~~~~
@@ -917,8 +923,8 @@ The tile's 600 ps port budgets agree with this path. The sending tile uses
 370 ps. The part outside each tile (195 ps on the input side and 180 ps on the
 output side) lies well inside 600 ps. Because tiles 3 and 4 share a clock
 buffer, the skew in practice is far below the 100 ps counted here. The hop as
-routed is 82.7 um, and flat timing of both levels gives it +360.0 ps of setup
-slack at SS in the release run R5.
+routed is 82.7 um, and flat timing of both levels gives it +305.7 ps of setup
+slack at SS in the release run R6.
 
 Long top paths
 ~~~~~~~~~~~~~~
@@ -985,20 +991,23 @@ The timing of the routed levels is listed below. Flat timing of both levels
 is the project's own check (``check-flat-timing``), which reads the engine and
 its eight tiles with the parasitics of both levels.
 
-===================================  ==============  =================================
-Figure                               Value           Source
-===================================  ==============  =================================
-Tile setup slack, SS                 +29.5 ps        sign-off of the routed tile
-Tile hold slack, FF                  +11.1 ps        sign-off of the routed tile
-Engine setup slack, SS               +39.7 ps        sign-off of the routed engine
-Engine hold slack, FF                +4.8 ps         sign-off of the routed engine
-Setup slack of both levels, SS       +29.3 ps        flat timing of both levels
-Hold slack of both levels, FF        +4.8 ps         flat timing of both levels
-Chain hop from tile 3 to tile 4, SS  +360.0 ps       flat timing of both levels
-Tile read data path, far tiles       -195 ps, fixed  first top placement (section 7.6)
-===================================  ==============  =================================
+=====================================  ==============  =================================
+Figure                                 Value           Source
+=====================================  ==============  =================================
+Tile setup slack, SS                   +18.0 ps        sign-off of the routed tile
+Tile hold slack, FF                    +13.0 ps        sign-off of the routed tile
+Engine setup slack, SS                 +27.2 ps        sign-off of the routed engine
+Engine hold slack, FF                  +11.1 ps        sign-off of the routed engine
+Setup slack of both levels, SS         +11.2 ps        flat timing of both levels
+Hold slack of both levels, FF          +5.8 ps         flat timing of both levels
+``response_rdata`` setup slack, SS     +223.1 ps       flat timing of both levels
+Chain hop from tile 3 to tile 4, SS    +305.7 ps       flat timing of both levels
+Tile read data path, far tiles         -195 ps, fixed  first top placement (section 7.6)
+=====================================  ==============  =================================
 
-The figures are those of the release run R5.
+Every ``response_rdata`` endpoint must keep 60 ps of setup slack at SS,
+since an ECO may add a gate into one of them, and the flat timing fails
+below it. The figures are those of the release run R6.
 
 -----------------
 Power and IR drop
@@ -1026,8 +1035,8 @@ full rate. The run prints ``FIGURE bytes_per_cycle``,
 taken. The tile's power is that of one placement under this run. Tile 0 is
 taken, because it carries the engine's matches as well as the toggling state,
 and at the top every placement is counted at that power. At sign-off of the
-routed tile this power is 8.59 mW at TT, the sign-off's power corner (release
-run R5).
+routed tile this power is 8.42 mW at TT, the sign-off's power corner (release
+run R6).
 
 IR budget
 ~~~~~~~~~
@@ -1238,25 +1247,27 @@ The targets of the engine, the results as built and the check that holds
 each are listed below. The checks named with ``check-`` are the project's own
 checks of the final layouts, run on both levels as sign-off exported them.
 
-====================================  =============================  ========================================================  ==========================================
-Target                                Value                          Result (release run R5)                                   Checked by
-====================================  =============================  ========================================================  ==========================================
-Clock period                          1.0 ns at SS                   tile +29.5 ps, engine +39.7 ps, both levels +29.3 ps      sign-off timing, ``check-flat-timing``
-Setup and hold uncertainty            30 ps and 8 ps                 counted in every slack here                               sign-off timing, both levels
-Hold                                  0 or more at SS and FF         tile +11.1 ps, engine +4.8 ps, both levels +4.8 ps at FF  sign-off timing, ``check-flat-timing``
-Port budgets                          sections 7.2 and 7.3           counted in every slack here                               sign-off timing
-Skew between register pairs           100 ps or less                 91.8 ps at SS, 60.1 ps at FF                              ``check-flat-timing``, ``check-targets``
-Tile outline                          8,300 um2 or less              8,009.9 um2                                               sign-off ``die_area_um2``
-Engine outline                        277,000 um2 or less            267,557.5 um2                                             sign-off ``die_area_um2``
-Tile utilization                      52%                            52.3%, 58.3% when routed                                  ``check-targets``
-Channels between tiles                10 um or less                  9.98 um                                                   ``check-targets``
-Cells on SLVT                         28% or less                    0% in both levels                                         ``check-targets``
-Routing layers                        tile M1-M6, top M1-M7          no signal wire above them                                 sign-off routing limits
-Power layers                          M8 and M9 only at the top      no signal wire on them                                    ``check-targets``
-Static IR drop at the virus power     tile 0.8%, top 1.6%            tile 0.27%, top 1.06%                                     sign-off IR drop
-IR drop per placement                 2.4% in total                  1.03% (tile 6, VSS)                                       ``check-ir-maps``
-Match latency, first event of a byte  12 cycles or less              9 cycles, 10 as the testbench counts                      ``bench_match_latency_cycles``
-Throughput under the virus            0.995 bytes per cycle or more  1.0, also on the final netlists                           ``bench_bytes_per_cycle``, gate simulation
-Scan chain length                     2,300 flops                    2,266 at most                                             ``check-scan``
-Control outputs after reset           known, with no X               none unknown                                              ``check-xcheck``
-====================================  =============================  ========================================================  ==========================================
+====================================  =============================  =========================================================  ==========================================
+Target                                Value                          Result (release run R6)                                    Checked by
+====================================  =============================  =========================================================  ==========================================
+Clock period                          1.0 ns at SS                   tile +18.0 ps, engine +27.2 ps, both levels +11.2 ps       sign-off timing, ``check-flat-timing``
+Setup and hold uncertainty            30 ps and 8 ps                 counted in every slack here                                sign-off timing, both levels
+Hold                                  0 or more at SS and FF         tile +13.0 ps, engine +11.1 ps, both levels +5.8 ps at FF  sign-off timing, ``check-flat-timing``
+Port budgets                          sections 7.2 and 7.3           counted in every slack here                                sign-off timing
+Read-data margin                      60 ps at SS                    +223.1 ps at worst                                         ``check-flat-timing``
+Skew between register pairs           100 ps or less                 97.9 ps at SS, 69.5 ps at FF                               ``check-flat-timing``, ``check-targets``
+Tile outline                          8,010 um2 or less              8,009.9 um2                                                sign-off ``die_area_um2``
+Engine outline                        267,558 um2 or less            267,557.5 um2                                              sign-off ``die_area_um2``
+Tile utilization                      52%                            52.3%, 58.5% when routed                                   ``check-targets``
+Spare cells                           about 1% of the cell area      tile 39.45 um2, engine 23.31 um2                           layout log, section 9
+Channels between tiles                10 um or less                  9.98 um                                                    ``check-targets``
+Cells on SLVT                         28% or less                    0% in both levels                                          ``check-targets``
+Routing layers                        tile M1-M6, top M1-M7          no signal wire above them                                  sign-off routing limits
+Power layers                          M8 and M9 only at the top      no signal wire on them                                     ``check-targets``
+Static IR drop at the virus power     tile 0.8%, top 1.6%            tile 0.21%, top 1.15%                                      sign-off IR drop
+IR drop per placement                 2.4% in total                  1.02% (tile 6, VSS)                                        ``check-ir-maps``
+Match latency, first event of a byte  12 cycles or less              9 cycles, 10 as the testbench counts                       ``bench_match_latency_cycles``
+Throughput under the virus            0.995 bytes per cycle or more  1.0, also on the final netlists                            ``bench_bytes_per_cycle``, gate simulation
+Scan chain length                     2,300 flops                    2,288 at most                                              ``check-scan``
+Control outputs after reset           known, with no X               none unknown                                               ``check-xcheck``
+====================================  =============================  =========================================================  ==========================================

@@ -31,7 +31,12 @@ rejected on setup. I4 and I5 are whole sign-off runs of the engine, on the
 tile of R4, with M5 straps added over the SRAM channels before placement
 (I4, rejected on flat setup and skew) and after the clock tree (I5, taken).
 Their sign-off failed only the recorded figures, since they ran without
-``--record``.
+``--record``. S1 is the first sign-off of both levels with the spare cells
+of release 1.2 (the engine's with the first of its clock trees), K2 the
+clock tree trials that followed it, judged by flat timing, and X1 to X4 the
+trial ECOs of release 1.3 on the 1.2 candidates, judged by the layout
+flow's own figures; they are recorded in `s1-spares`_. R6 is the release
+run of release 1.2 and R7 that of release 1.3.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -59,6 +64,14 @@ I4      nfa_engine  sign-off         34b229e   +10.9     0         +9.4      0  
 I5      nfa_engine  sign-off         10ef08b   +39.7     0         +4.8      0      2,288.5    `i1-ir`_
 R5      nfa_tile    sign-off PASS    c456f39   +29.5     0         +11.1     0      4,404.9    `release`_
 R5      nfa_engine  sign-off PASS    c456f39   +39.7     0         +4.8      0      2,288.5    `release`_
+S1      nfa_tile    sign-off PASS    468e5c6   +18.0     0         +13.0     0      4,417.1    `s1-spares`_
+S1      nfa_engine  sign-off         98b7c84   +71.6     0         +8.6      0      2,256.9    `s1-spares`_
+K2      nfa_engine  final stage      bf54abd   +42.6     0         +15.2     \-     \-         `s1-spares`_
+X1      nfa_engine  ECO, routed      bb4fa98   +27.3     0         +15.1     0      \-         `s1-spares`_
+X2      nfa_engine  ECO, routed      bb4fa98   +69.3     0         +15.1     0      \-         `s1-spares`_
+X3      nfa_engine  ECO, routed      bb4fa98   \-        \-        \-        5,185  \-         `s1-spares`_
+X4      nfa_engine  ECO, routed      b629300   +69.3     0         +15.1     0      \-         `s1-spares`_
+R6      nfa_tile    sign-off PASS    3b4a65c   +18.0     0         +13.0     0      4,417.1    `release`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst
@@ -70,6 +83,7 @@ R5      nfa_engine  sign-off PASS    c456f39   +39.7     0         +4.8      0  
 .. _t6-resize: t6-resize.rst
 .. _c1-wire-rc: c1-wire-rc.rst
 .. _release: release.rst
+.. _s1-spares: s1-spares.rst
 
 2 Records of changes by class
 =============================

@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   release.rst: release runs R1 to R5
+   release.rst: release runs R1 to R6
    ---------------------------------------------------------------------------
 
 ===========================
-R1 to R5: Release runs
+R1 to R6: Release runs
 ===========================
 
 A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
@@ -217,3 +217,80 @@ agree with flat timing within 2.2 ps on every path across the tile boundary.
 ``.ci/run`` on a clean clone of commit d4c582b, with an empty home, passed
 its three steps in 21 minutes; its mutant run caught engine mutant 108 as
 well.
+
+6 R6, commit 3b4a65c: release 1.2
+=================================
+
+R6 was made like R5, from a clean clone of commit 3b4a65c beside a copy of
+the locked limits, into an empty build folder, with
+``make -j2 signoff SIGNOFF_FLAGS=--record`` (about 2 hours 9 minutes, on a machine
+that also built and checked the ECO engine in another clone), then
+``make handoff``, ``make readme-picture`` and
+``make release-excerpts RELEASE_RUN=R6``. Against R5 it adds the spare
+islands of both levels, the two-cycle read-back into ``response_rdata`` with
+its monitor, the tree step after the engine's clock tree, slew repair on
+the routed engine, and the shared notch procedure and scan swap script
+(record S1). The layouts of both levels are byte for byte those that the
+trial ECO X4 and the ECO's own runs started from.
+
+.. code-block:: text
+
+   SIGNOFF PASS nfa_tile: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine: 29 passed; not applicable: frozen, antenna,
+         rebuilt, faults, record
+
+The figures of both levels against R5 are listed below.
+
+===============================  ===================  ===================  =====================  =====================
+Figure                           nfa_tile, R5         nfa_tile, R6         nfa_engine, R5         nfa_engine, R6
+===============================  ===================  ===================  =====================  =====================
+Setup slack, SS                  +29.5 ps             +18.0 ps             +39.7 ps               +27.2 ps
+Hold slack, FF                   +11.1 ps             +13.0 ps             +4.8 ps                +11.1 ps
+Setup slack, TT and FF           +162.3, +203.6 ps    +155.8, +207.9 ps    +174.7, +230.2 ps      +142.1, +189.7 ps
+Placed cells, cell area          28,699, 4,404.9 um2  29,207, 4,417.1 um2  13,772, 2,288.5 um2    13,189, 2,233.3 um2
+Spare cells                      none                 330, 39.45 um2       none                   195, 23.31 um2
+Logic cells at synthesis         25,985               25,985               8,316                  8,448
+Wire length                      239,827 um           240,940 um           451,966 um             448,189 um
+Power at the virus, TT           8.59 mW              8.42 mW              96.1 mW                94.8 mW
+IR drop, VSS                     0.27% (1.87 mV)      0.20% (1.38 mV)      1.06% (7.42 mV)        1.15% (8.06 mV)
+IR drop, VDD                     0.19% (1.32 mV)      0.21% (1.45 mV)      0.85% (5.93 mV)        0.85% (5.95 mV)
+Port register skew, SS           13.7 ps              15.8 ps              20.5 ps                26.9 ps
+Router and DRC violations        0 and 0              0 and 0              0 and 0                0 and 0
+Mutants, all and control         30/30, 20/20         30/30, 20/20         29/30, 19/20           29/30, 19/20
+Coverage, lines and branches     100%, 100%           100%, 100%           99.1%, 99.1%           99.1%, 99.1%
+Bench run time in the simulator  52.1 s               109.9 s              48.7 s                 118.1 s
+===============================  ===================  ===================  =====================  =====================
+
+The engine's worst setup path is now the match stream's ready input into
+the match queue's count (``m_axis_tready`` to ``u_queue.count[2]``), and
+its worst hold path a spine register into the corner's event register of
+tile 6. The engine's synthesized netlist has 132 more logic cells than
+R5's, from the same RTL under the constraints with the two-cycle
+exception. The benches ran while the other clone's builds and checks used
+the machine.
+
+The own checks against R5 are listed below; all passed.
+
+=========================================  =====================  =====================
+Own check                                  R5                     R6
+=========================================  =====================  =====================
+Flat setup slack, SS                       +29.3 ps               +11.2 ps
+Flat hold slack, FF                        +4.8 ps                +5.8 ps
+Skew between register pairs, SS            91.8 ps                97.9 ps
+Skew between register pairs, FF            60.1 ps                69.5 ps
+Arrival spread midway, SS and FF           59.1, 40.0 ps          67.9, 49.5 ps
+``response_rdata`` setup margin, SS        not checked            +223.1 ps (limit 60)
+Chain hop from tile 3 to 4, SS             +360.0 ps              +305.7 ps
+IR per placement, worst                    1.03% (tile 6, VSS)    1.02% (tile 6, VSS)
+SRAM power                                 2.82 to 2.85 mW        2.82 to 2.85 mW
+Longest scan chain                         2,266 flops            2,288 flops
+Read window, captures checked              not checked            346 in 9 runs
+=========================================  =====================  =====================
+
+SLVT stays at 0%, tile utilization at 52.3% as synthesized (58.5% routed),
+channels at 9.98 um, and M8 and M9 carry supply only. The scan shift passed
+through all 24 chains and the control outputs are known after reset in the
+RTL and the netlist. ``make handoff`` built every view of both levels, and
+the tile's models agree with flat timing within 2.0 ps on every path across
+the tile boundary. The engine's picture in the README is R6's layout.

@@ -4,33 +4,34 @@ nfa_engine,bench_cycles,24782
 nfa_engine,bench_match_latency_cycles,10
 nfa_engine,bench_virus_end_ns,24725.5
 nfa_engine,bench_virus_start_ns,4736.5
-nfa_engine,cell_area_um2,2288.54
+nfa_engine,cell_area_um2,2233.29
 nfa_engine,core_area_um2,267557
 nfa_engine,die_area_um2,267557
-nfa_engine,excepted_endpoints,356
-nfa_engine,exceptions,22
-nfa_engine,hold_slack_ns,0.004824
+nfa_engine,excepted_endpoints,420
+nfa_engine,exceptions,24
+nfa_engine,hold_slack_ns,0.011101
 nfa_engine,max_delays_ns,1
+nfa_engine,multicycles,3
 nfa_engine,period_ns,1
-nfa_engine,power_mw,96.1171
-nfa_engine,setup_slack_ns,0.039709
-nfa_engine,synth_cells,8343
-nfa_engine,timed_endpoints,16496
-nfa_engine,wire_length_um,451966
+nfa_engine,power_mw,94.844
+nfa_engine,setup_slack_ns,0.027222
+nfa_engine,synth_cells,8475
+nfa_engine,timed_endpoints,16548
+nfa_engine,wire_length_um,448189
 nfa_tile,bench_bytes_per_cycle,1
 nfa_tile,bench_cycles,24782
 nfa_tile,bench_match_latency_cycles,10
 nfa_tile,bench_virus_end_ns,24725.5
 nfa_tile,bench_virus_start_ns,4736.5
-nfa_tile,cell_area_um2,4404.88
+nfa_tile,cell_area_um2,4417.1
 nfa_tile,core_area_um2,7603.06
 nfa_tile,die_area_um2,8009.9
 nfa_tile,excepted_endpoints,0
 nfa_tile,exceptions,2
-nfa_tile,hold_slack_ns,0.011122
+nfa_tile,hold_slack_ns,0.013004
 nfa_tile,period_ns,1
-nfa_tile,power_mw,8.58653
-nfa_tile,setup_slack_ns,0.029454
+nfa_tile,power_mw,8.42053
+nfa_tile,setup_slack_ns,0.017994
 nfa_tile,synth_cells,25990
-nfa_tile,timed_endpoints,18846
-nfa_tile,wire_length_um,239827
+nfa_tile,timed_endpoints,18934
+nfa_tile,wire_length_um,240940
