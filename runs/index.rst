@@ -72,6 +72,7 @@ X2      nfa_engine  ECO, routed      bb4fa98   +69.3     0         +15.1     0  
 X3      nfa_engine  ECO, routed      bb4fa98   \-        \-        \-        5,185  \-         `s1-spares`_
 X4      nfa_engine  ECO, routed      b629300   +69.3     0         +15.1     0      \-         `s1-spares`_
 R6      nfa_tile    sign-off PASS    3b4a65c   +18.0     0         +13.0     0      4,417.1    `release`_
+R6      nfa_engine  sign-off PASS    3b4a65c   +27.2     0         +11.1     0      2,233.3    `release`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst

@@ -285,6 +285,7 @@ Chain hop from tile 3 to 4, SS             +360.0 ps              +305.7 ps
 IR per placement, worst                    1.03% (tile 6, VSS)    1.02% (tile 6, VSS)
 SRAM power                                 2.82 to 2.85 mW        2.82 to 2.85 mW
 Longest scan chain                         2,266 flops            2,288 flops
+Tile utilization, synthesized and routed   52.3%, 58.3%           52.3%, 58.5%
 Read window, captures checked              not checked            346 in 9 runs
 =========================================  =====================  =====================
 
