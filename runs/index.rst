@@ -35,8 +35,10 @@ Their sign-off failed only the recorded figures, since they ran without
 of release 1.2 (the engine's with the first of its clock trees), K2 the
 clock tree trials that followed it, judged by flat timing, and X1 to X4 the
 trial ECOs of release 1.3 on the 1.2 candidates, judged by the layout
-flow's own figures; they are recorded in `s1-spares`_. R6 is the release
-run of release 1.2 and R7 that of release 1.3.
+flow's own figures; they are recorded in `s1-spares`_, with S2, a whole
+sign-off of the ECO engine ``nfa_engine-halt_seen`` built from R6's layout,
+which failed only its recorded figures, since it ran without ``--record``.
+R6 is the release run of release 1.2.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -73,6 +75,7 @@ X3      nfa_engine  ECO, routed      bb4fa98   \-        \-        \-        5,1
 X4      nfa_engine  ECO, routed      b629300   +69.3     0         +15.1     0      \-         `s1-spares`_
 R6      nfa_tile    sign-off PASS    3b4a65c   +18.0     0         +13.0     0      4,417.1    `release`_
 R6      nfa_engine  sign-off PASS    3b4a65c   +27.2     0         +11.1     0      2,233.3    `release`_
+S2      ECO engine  sign-off         44c99d4   +27.2     0         +11.1     0      2,233.3    `s1-spares`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst

@@ -125,3 +125,62 @@ M4 to keep M5 and up: the router left 5,185 shorts on the routed database,
 so the ECO routes up to M7 like the base. In X4 the flag's flop holds the
 flag as the patched RTL's register does; the touched nets land on M1 to M6
 only, and the flop's D pin keeps +383.3 ps of setup at SS.
+
+5 Sign-off of the ECO engine (S2)
+=================================
+
+S2 is a whole sign-off of the variant ``nfa_engine-halt_seen`` on the ECO
+database that make built from release 1.2's final layout (byte for byte the
+one R6 signed off), without ``--record``. It is not the release run of
+release 1.3, which remains to be made from a clean checkout. Every check
+but ``record`` passed; ``record`` needs the variant's figures in
+``runs/signoff.csv``, which only a run with ``--record`` writes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL nfa_engine-halt_seen (not signed off): 30 passed; failed:
+         record; not applicable: antenna, rebuilt, faults
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for nfa_engine-halt_seen:
+         run once with --record, and commit it
+
+The ECO stage took the island ``read_data_0``, 12.4 um from
+``response_rdata[5]``, and the nets below, each the one of its function
+with the fewest cone inputs and the smallest span with the island.
+
+===============================================  =============  ===============
+Function                                         Net            Span (um)
+===============================================  =============  ===============
+complement of the check state                    ``_05337_``    16.0
+complement of a STATUS read (target and read)    ``_05745_``    65.9
+complement of the halt                           ``net1013``    25.1
+complement of the core reset                     ``net1116``    45.8
+===============================================  =============  ===============
+
+The figures before and after the ECO are listed below; the ECO engine's are
+the sign-off's of S2, the base engine's those of R6.
+
+=====================================  ====================  ====================
+Figure                                 Release 1.2 (R6)      ECO engine (S2)
+=====================================  ====================  ====================
+Setup slack, SS                        +27.2 ps              +27.2 ps
+Hold slack, FF                         +11.1 ps              +11.1 ps
+``response_rdata[5]`` setup, SS        +242.8 ps (flow)      +177.4 ps (flow)
+Flag's D pin setup and hold, SS        \-                    +383.3 ps, +140.4 ps (flow)
+IR drop, VSS and VDD                   1.15%, 0.85%          1.15%, 0.85%
+Power at the virus, TT                 94.8 mW               94.8 mW
+Cells added, removed, moved, resized   \-                    0, 0, 0, 0
+Nets rerouted                          \-                    14, on M1 to M6
+Router violations                      0                     0
+Mutants, all and control               29/30, 19/20          29/30, 19/20
+=====================================  ====================  ====================
+
+The ``[frozen]`` check holds the ECO to the base's cells and places, fill
+included, pins, pin order, outline and clock tree, and to the wires and
+vias of V6 to M9. The ECO's own checks (``make own-checks-eco``) all
+passed: flat setup +9.3 ps at SS and hold +6.5 ps at FF with the tiles,
+skew between register pairs 97.9 ps at SS and 69.6 ps at FF, the
+``response_rdata`` margin +198.3 ps at worst, now at ``response_rdata[5]``,
+scan shift through all 20 chains of the ECO netlist, control outputs known
+after reset in the patched RTL and the ECO netlist, and the read window on
+the patched sources in all nine runs.

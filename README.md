@@ -125,12 +125,17 @@ Release 1.3 (`STATUS.HALT_SEEN` as a metal-only ECO) stands as follows:
   coverage is 99.1% of lines and branches, and 29 of 30 and 19 of 20
   mutants are caught (the survivors are the base engine's equivalent 5 and
   103).
-- Checked so far on the ECO engine, built by make from R6's layouts: the
-  variant's frozen, equivalence and rtl checks pass (no cell added,
-  removed, moved or resized, 14 nets rerouted on M1 to M6, wires and vias
-  from V6 up unchanged), and so do its gate simulation, timing (setup
-  +27.2 ps at SS, hold +11.1 ps at FF), electrical rules, LVS and routing,
-  each in a partial run.
+- S2, a whole sign-off of the ECO engine built by make from R6's layout
+  (not a release run, and without `--record`): 30 checks pass, among them
+  `frozen` (no change to the cells and their places, fill, pins, pin order,
+  outline, clock tree or the wires and vias of V6 to M9), `equiv` against
+  the patched RTL synthesized again, `rtl`, gate simulation, timing (setup
+  +27.2 ps at SS, hold +11.1 ps at FF), IR (1.15% VSS) and the own targets
+  (0 cells added, removed, moved or resized, 14 nets rerouted on M1 to M6).
+  Only `record` fails: `runs/signoff.csv` has no figures of the variant,
+  which only a run with `--record` writes. Its own checks all pass (flat
+  skew 97.9 ps, `response_rdata[5]` margin +198.3 ps). Record S1 gives the
+  figures.
 - Open: the release run of release 1.3 from a clean checkout, which could
   not follow release 1.2's in the time of this work, and with it the
   recorded figures of the variant and its hand-off views.
