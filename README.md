@@ -19,7 +19,10 @@ release 1.1 (commit c456f39, run R5), release 1.2 keeps the RTL (frozen at
 commit 645323c) and adds islands of spare cells to both levels for fixes in
 metal only, a two-cycle setup on the class and tile read-back into
 `response_rdata` with a monitor that checks it, and a step that evens out
-the engine's clock tree after it is built.
+the engine's clock tree after it is built. Later commits add the ECO's
+make rules, sign-off configuration, hand-off and CI steps, the excerpt
+script's ECO part, and documents; a clean build of commit 44c99d4 gave both
+levels' final layouts byte for byte as R6 built them.
 
 **Release 1.3 is not yet released.** It is release 1.2's routed engine with
 one metal-only ECO that adds `STATUS.HALT_SEEN` from spare cells
