@@ -295,3 +295,8 @@ through all 24 chains and the control outputs are known after reset in the
 RTL and the netlist. ``make handoff`` built every view of both levels, and
 the tile's models agree with flat timing within 2.0 ps on every path across
 the tile boundary. The engine's picture in the README is R6's layout.
+
+``.ci/run`` on a clean clone of commit 1c1eabe, with an empty home, passed
+its three steps in 62 minutes, while the ECO engine's whole sign-off S2 and
+its own checks used the same machine; it now also runs the testbench on the
+ECO's patched copy.
