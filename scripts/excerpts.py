@@ -79,12 +79,35 @@ def signoff_excerpt(folder, level, extra=()):
 # ---------------------------------------------------------------------------
 # Own checks, IR maps, models and gate simulation
 # ---------------------------------------------------------------------------
-def own_checks_excerpt(build):
-    build = Path(build)
+def flat_lines(folder, pattern):
     lines = []
     for run in ["func-SS", "func-FF", "shift-SS", "shift-FF"]:
-        text = need(build / "flat" / f"{run}.log").read_text().splitlines()
-        lines += pick(text, r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew|clk arrival)", f"flat timing of {run}")
+        text = need(folder / f"{run}.log").read_text().splitlines()
+        lines += pick(text, pattern, f"flat timing of {run}")
+    return lines
+
+
+def xcheck_lines(folder):
+    lines = []
+    for view in ["rtl", "netlist"]:
+        lines += [f"{view}: " + line for line in
+                  pick(need(folder / view / "xcheck.log").read_text().splitlines(), r"^XCHECK", "reset-state result")]
+    return lines
+
+
+def read_window_lines(folder):
+    logs = sorted(Path(folder).glob("test=*.log"))
+    if not logs:
+        raise InputError(f"no read window run in {folder}")
+    lines = []
+    for log in logs:
+        lines += [f"{log.stem}: " + line for line in pick(need(log).read_text().splitlines(), r"^READ WINDOW", "read window")]
+    return lines
+
+
+def own_checks_excerpt(build):
+    build = Path(build)
+    lines = flat_lines(build / "flat", r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew|clk arrival)")
     paths = need(build / "flat" / "func-SS.paths").read_text()
     start = paths.find("Chain hop from g_tile[3]")
     end = paths.find("Chain hop from g_tile[4]")
@@ -97,29 +120,15 @@ def own_checks_excerpt(build):
     for level in ["tile", "engine"]:
         lines += pick(need(build / "scan" / level / "shift.log").read_text().splitlines(), r"^scan:|SCAN",
                       f"scan shift of the {level}")
-    for view in ["rtl", "netlist"]:
-        lines += [f"{view}: " + line for line in
-                  pick(need(build / "xcheck" / view / "xcheck.log").read_text().splitlines(), r"^XCHECK", "reset-state result")]
-    for log in sorted(need(build / "read_window").glob("test=*.log")):
-        lines += [f"{log.stem}: " + line for line in pick(log.read_text().splitlines(), r"^READ WINDOW", "read window")]
-    return lines
+    return lines + xcheck_lines(build / "xcheck") + read_window_lines(build / "read_window")
 
 
 def eco_checks_excerpt(build):
     build = Path(build)
-    lines = []
-    for run in ["func-SS", "func-FF", "shift-SS", "shift-FF"]:
-        text = need(build / "flat_halt_seen" / f"{run}.log").read_text().splitlines()
-        lines += pick(text, r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew)", f"flat timing of {run}")
+    lines = flat_lines(build / "flat_halt_seen", r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew)")
     lines += [""] + pick(need(build / "scan_halt_seen" / "engine" / "shift.log").read_text().splitlines(), r"^SCAN",
                          "scan shift of the ECO engine")
-    for view in ["rtl", "netlist"]:
-        lines += [f"{view}: " + line for line in
-                  pick(need(build / "xcheck_halt_seen" / view / "xcheck.log").read_text().splitlines(), r"^XCHECK",
-                       "reset-state result")]
-    for log in sorted((build / "read_window_halt_seen").glob("test=*.log")):
-        lines += [f"{log.stem}: " + line for line in pick(log.read_text().splitlines(), r"^READ WINDOW", "read window")]
-    return lines
+    return lines + xcheck_lines(build / "xcheck_halt_seen") + read_window_lines(build / "read_window_halt_seen")
 
 
 def ir_excerpt(summary):
