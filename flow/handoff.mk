@@ -108,12 +108,16 @@ $(HANDOFF_ENGINE)/$(ENGINE)_shift.sdc: $(HANDOFF_ENGINE_FINAL).odb $(call HANDOF
 # ---------------------------------------------------------------------------
 # Pin order
 # ---------------------------------------------------------------------------
-# $(call handoff_pins,LEVEL,FINAL)
+# $(call handoff_pins,LEVEL,FINAL[,FOLDER]) reads the constraints from the
+# level's folder, $(HANDOFF)/LEVEL unless another is given, and names its
+# log after that folder.
+handoff_folder = $(or $(1),$(HANDOFF)/$(2))
+
 define handoff_pins
 	STAGE_IN=$(abspath $(2).odb) PIN_ORDER=$(abspath $@) \
-	MODE_SDCS="func $(abspath $(HANDOFF)/$(1)/$(1)_func.sdc) shift $(abspath $(HANDOFF)/$(1)/$(1)_shift.sdc)" \
-	    $(call layout,flow/handoff/pin_order.tcl,$(HANDOFF_WORK)/$(1)_pins.log)
-	grep '^pins:' $(HANDOFF_WORK)/$(1)_pins.log
+	MODE_SDCS="func $(abspath $(call handoff_folder,$(3),$(1))/$(1)_func.sdc) shift $(abspath $(call handoff_folder,$(3),$(1))/$(1)_shift.sdc)" \
+	    $(call layout,flow/handoff/pin_order.tcl,$(HANDOFF_WORK)/$(notdir $(call handoff_folder,$(3),$(1)))_pins.log)
+	grep '^pins:' $(HANDOFF_WORK)/$(notdir $(call handoff_folder,$(3),$(1)))_pins.log
 endef
 
 $(HANDOFF_TILE)/$(TILE)_pins.csv: $(HANDOFF_TILE_FINAL).odb $(HANDOFF_TILE)/$(TILE)_func.sdc $(HANDOFF_TILE)/$(TILE)_shift.sdc \
@@ -141,16 +145,17 @@ HANDOFF_EDGES_$(ENGINE) := --edge 'west=s_axis_* apb_* clk pclk rst_n presetn sc
 HANDOFF_SUPPLY_$(TILE)   := M7
 HANDOFF_SUPPLY_$(ENGINE) := M9
 
-# $(call check_abstract,LEVEL,LEF,FINAL)
-check_abstract = $(PYTHON) scripts/check_abstract.py --lef $(2) --def $(3).def --pins $(HANDOFF)/$(1)/$(1)_pins.csv \
+# $(call check_abstract,LEVEL,LEF,FINAL[,FOLDER])
+check_abstract = $(PYTHON) scripts/check_abstract.py --lef $(2) --def $(3).def \
+                     --pins $(call handoff_folder,$(4),$(1))/$(1)_pins.csv \
                      $(HANDOFF_EDGES_$(1)) --supply-layer $(HANDOFF_SUPPLY_$(1))
 
-# $(call handoff_abstract,LEVEL,FINAL)
+# $(call handoff_abstract,LEVEL,FINAL[,FOLDER])
 define handoff_abstract
-	STAGE_IN=$(abspath $(2).odb) STOCK_ABSTRACT=$(abspath $(HANDOFF_WORK)/$(1)_stock.lef) ABSTRACT=$(abspath $@) \
-	    $(call layout,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/$(1)_abstract.log)
-	grep '^abstract:' $(HANDOFF_WORK)/$(1)_abstract.log
-	$(call check_abstract,$(1),$@,$(2))
+	STAGE_IN=$(abspath $(2).odb) STOCK_ABSTRACT=$(abspath $(HANDOFF_WORK)/$(notdir $(call handoff_folder,$(3),$(1)))_stock.lef) \
+	ABSTRACT=$(abspath $@) $(call layout,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/$(notdir $(call handoff_folder,$(3),$(1)))_abstract.log)
+	grep '^abstract:' $(HANDOFF_WORK)/$(notdir $(call handoff_folder,$(3),$(1)))_abstract.log
+	$(call check_abstract,$(1),$@,$(2),$(3))
 endef
 
 $(HANDOFF_TILE)/$(TILE).lef: $(HANDOFF_TILE_FINAL).odb $(HANDOFF_TILE)/$(TILE)_pins.csv \
@@ -185,15 +190,21 @@ $(HANDOFF_TILE)/$(TILE)_%.lib: $(HANDOFF_TILE_FINAL).odb $(TILE_FLOW)/views.tcl 
 	    $(call layout,$(TILE_FLOW)/views.tcl,$(HANDOFF_WORK)/$(TILE)_$*_lib.log)
 	mv $(HANDOFF_WORK)/$(TILE)_$(call kit_corner,$*).lib $@
 
-$(HANDOFF_ENGINE)/$(ENGINE)_%.lib: $(HANDOFF_ENGINE_FINAL).odb $(ENGINE_FLOW)/views.tcl $(HANDOFF_WORK)/$(ENGINE)_views.sdc \
-                                   $(HANDOFF_TILE)/$(TILE)_%.lib $(HANDOFF_TILE)/$(TILE).lef | $(HANDOFF_ENGINE)
-	STAGE_IN=$(abspath $(HANDOFF_ENGINE_FINAL).odb) SPEF=$(abspath $(HANDOFF_ENGINE_FINAL).spef) \
-	VIEW_DIR=$(abspath $(HANDOFF_WORK)) CORNER=$(call kit_corner,$*) SDC=$(abspath $(HANDOFF_WORK)/$(ENGINE)_views.sdc) \
+# $(call engine_model,FINAL,WORK) writes the engine's model of the corner
+# that the target's stem names, from the database FINAL, in the folder WORK.
+define engine_model
+	STAGE_IN=$(abspath $(1).odb) SPEF=$(abspath $(1).spef) \
+	VIEW_DIR=$(abspath $(2)) CORNER=$(call kit_corner,$*) SDC=$(abspath $(HANDOFF_WORK)/$(ENGINE)_views.sdc) \
 	ENGINE_THREADS=4 CELL_LEFS="$(ENGINE_LEFS)" LIB_FILES="$(call liberty,$(ENGINE_VT),$(call kit_corner,$*))" \
 	MACRO_LEFS="$(ENGINE_SRAM_LEF) $(abspath $(HANDOFF_TILE)/$(TILE).lef)" \
 	MACRO_LIBS="$(ENGINE_SRAM_LIB) $(abspath $(HANDOFF_TILE)/$(TILE)_$*.lib)" \
-	    $(call layout,$(ENGINE_FLOW)/views.tcl,$(HANDOFF_WORK)/$(ENGINE)_$*_lib.log)
-	mv $(HANDOFF_WORK)/$(ENGINE)_$(call kit_corner,$*).lib $@
+	    $(call layout,$(ENGINE_FLOW)/views.tcl,$(2)/$(ENGINE)_$*_lib.log)
+	mv $(2)/$(ENGINE)_$(call kit_corner,$*).lib $@
+endef
+
+$(HANDOFF_ENGINE)/$(ENGINE)_%.lib: $(HANDOFF_ENGINE_FINAL).odb $(ENGINE_FLOW)/views.tcl $(HANDOFF_WORK)/$(ENGINE)_views.sdc \
+                                   $(HANDOFF_TILE)/$(TILE)_%.lib $(HANDOFF_TILE)/$(TILE).lef | $(HANDOFF_ENGINE)
+	$(call engine_model,$(HANDOFF_ENGINE_FINAL),$(HANDOFF_WORK))
 
 # ---------------------------------------------------------------------------
 # Tile models against flat timing
@@ -278,26 +289,13 @@ $(HANDOFF_ECO)/$(ENGINE)_shift.sdc: $(HANDOFF_ECO_FINAL).odb $(call HANDOFF_SDC_
 
 $(HANDOFF_ECO)/$(ENGINE)_pins.csv: $(HANDOFF_ECO_FINAL).odb $(HANDOFF_ECO)/$(ENGINE)_func.sdc \
                                    $(HANDOFF_ECO)/$(ENGINE)_shift.sdc flow/handoff/pin_order.tcl
-	STAGE_IN=$(abspath $(HANDOFF_ECO_FINAL).odb) PIN_ORDER=$(abspath $@) \
-	MODE_SDCS="func $(abspath $(HANDOFF_ECO)/$(ENGINE)_func.sdc) shift $(abspath $(HANDOFF_ECO)/$(ENGINE)_shift.sdc)" \
-	    $(call layout,flow/handoff/pin_order.tcl,$(HANDOFF_WORK)/$(ENGINE)-halt_seen_pins.log)
-	grep '^pins:' $(HANDOFF_WORK)/$(ENGINE)-halt_seen_pins.log
+	$(call handoff_pins,$(ENGINE),$(HANDOFF_ECO_FINAL),$(HANDOFF_ECO))
 
 $(HANDOFF_ECO)/$(ENGINE).lef: $(HANDOFF_ECO_FINAL).odb $(HANDOFF_ECO)/$(ENGINE)_pins.csv \
                               flow/handoff/abstract.tcl scripts/check_abstract.py | $(HANDOFF_WORK)
-	STAGE_IN=$(abspath $(HANDOFF_ECO_FINAL).odb) STOCK_ABSTRACT=$(abspath $(HANDOFF_WORK)/$(ENGINE)-halt_seen_stock.lef) \
-	ABSTRACT=$(abspath $@) $(call layout,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/$(ENGINE)-halt_seen_abstract.log)
-	grep '^abstract:' $(HANDOFF_WORK)/$(ENGINE)-halt_seen_abstract.log
-	$(PYTHON) scripts/check_abstract.py --lef $@ --def $(HANDOFF_ECO_FINAL).def --pins $(HANDOFF_ECO)/$(ENGINE)_pins.csv \
-	    $(HANDOFF_EDGES_$(ENGINE)) --supply-layer $(HANDOFF_SUPPLY_$(ENGINE))
+	$(call handoff_abstract,$(ENGINE),$(HANDOFF_ECO_FINAL),$(HANDOFF_ECO))
 
 $(HANDOFF_ECO)/$(ENGINE)_%.lib: $(HANDOFF_ECO_FINAL).odb $(ENGINE_FLOW)/views.tcl $(HANDOFF_WORK)/$(ENGINE)_views.sdc \
                                 $(HANDOFF_TILE)/$(TILE)_%.lib $(HANDOFF_TILE)/$(TILE).lef | $(HANDOFF_ECO)
 	mkdir -p $(HANDOFF_WORK)/halt_seen
-	STAGE_IN=$(abspath $(HANDOFF_ECO_FINAL).odb) SPEF=$(abspath $(HANDOFF_ECO_FINAL).spef) \
-	VIEW_DIR=$(abspath $(HANDOFF_WORK)/halt_seen) CORNER=$(call kit_corner,$*) SDC=$(abspath $(HANDOFF_WORK)/$(ENGINE)_views.sdc) \
-	ENGINE_THREADS=4 CELL_LEFS="$(ENGINE_LEFS)" LIB_FILES="$(call liberty,$(ENGINE_VT),$(call kit_corner,$*))" \
-	MACRO_LEFS="$(ENGINE_SRAM_LEF) $(abspath $(HANDOFF_TILE)/$(TILE).lef)" \
-	MACRO_LIBS="$(ENGINE_SRAM_LIB) $(abspath $(HANDOFF_TILE)/$(TILE)_$*.lib)" \
-	    $(call layout,$(ENGINE_FLOW)/views.tcl,$(HANDOFF_WORK)/halt_seen/$(ENGINE)_$*_lib.log)
-	mv $(HANDOFF_WORK)/halt_seen/$(ENGINE)_$(call kit_corner,$*).lib $@
+	$(call engine_model,$(HANDOFF_ECO_FINAL),$(HANDOFF_WORK)/halt_seen)
