@@ -183,4 +183,7 @@ skew between register pairs 97.9 ps at SS and 69.6 ps at FF, the
 ``response_rdata`` margin +198.3 ps at worst, now at ``response_rdata[5]``,
 scan shift through all 20 chains of the ECO netlist, control outputs known
 after reset in the patched RTL and the ECO netlist, and the read window on
-the patched sources in all nine runs.
+the patched sources in all nine runs. ``make handoff-eco`` then built every
+view of the ECO engine from S2's parasitics; its abstract passed its check
+and is the same as R6's base engine's, as the unchanged pins and outline
+require.

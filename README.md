@@ -137,8 +137,9 @@ Release 1.3 (`STATUS.HALT_SEEN` as a metal-only ECO) stands as follows:
   (0 cells added, removed, moved or resized, 14 nets rerouted on M1 to M6).
   Only `record` fails: `runs/signoff.csv` has no figures of the variant,
   which only a run with `--record` writes. Its own checks all pass (flat
-  skew 97.9 ps, `response_rdata[5]` margin +198.3 ps). Record S1 gives the
-  figures.
+  skew 97.9 ps, `response_rdata[5]` margin +198.3 ps), and `make
+  handoff-eco` built every view of the ECO engine from S2, its abstract
+  equal to R6's. Record S1 gives the figures.
 - Open: the release run of release 1.3 from a clean checkout, which could
   not follow release 1.2's in the time of this work, and with it the
   recorded figures of the variant and its hand-off views.
