@@ -102,6 +102,13 @@ proc output_of {inst} {
     return NULL
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
 proc branch_registers {inst} {
     set found {}
     set waiting [list [[output_of $inst] getNet]]
@@ -194,10 +201,7 @@ for {set round 1} {$round <= $::env(ENGINE_LATE_ROUNDS)} {incr round} {
 
         set clock_pin [expr {[string match ICG* [[$branch getMaster] getName]] ? [$branch findITerm CLK] : [$branch findITerm A]}]
         set lower_net [$clock_pin getNet]
-        set parent    NULL
-        foreach iterm [$lower_net getITerms] {
-            if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-        }
+        set parent    [driver_of $lower_net]
         if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} continue
         $clock_pin disconnect
         $clock_pin connect [[$parent findITerm A] getNet]
@@ -217,10 +221,7 @@ for {set round 1} {$round <= $::env(ENGINE_LATE_ROUNDS)} {incr round} {
         set late [expr {[midway [get_pins [$tile getName]/clk]] + $inside - $mean}]
         if {$late <= $::env(ENGINE_LATE_TOLERANCE)} continue
         set pin_net [$pin getNet]
-        set leaf NULL
-        foreach iterm [$pin_net getITerms] {
-            if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
-        }
+        set leaf    [driver_of $pin_net]
         if {$leaf eq "NULL" || [$leaf isDoNotTouch] || [llength [$pin_net getITerms]] != 2
             || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
         set upper_net [[$leaf findITerm A] getNet]
