@@ -25,11 +25,7 @@ $(ENGINE_ECO_DIR)/11_eco.odb: $(ENGINE_ECO_BASE).odb $(ENGINE_FLOW)/eco_halt_see
 	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(basename $@)) ECO_NETS=$(abspath $(ENGINE_ECO_DIR)/eco_nets.tcl) \
 	    $(call layout,$(ENGINE_FLOW)/eco_halt_seen.tcl,$(basename $@).log)
 
-$(ENGINE_ECO_DIR)/11_eco.odb: private export CORNERS      := SS FF
-$(ENGINE_ECO_DIR)/11_eco.odb: private export LIB_FILES_SS := $(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
-$(ENGINE_ECO_DIR)/11_eco.odb: private export LIB_FILES_FF := $(call liberty,$(ENGINE_VT),FF) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB_FF))
-$(ENGINE_ECO_DIR)/11_eco.odb: private export TILE_LIB_SS  := $(abspath $(ENGINE_TILE_LIB))
-$(ENGINE_ECO_DIR)/11_eco.odb: private export TILE_LIB_FF  := $(abspath $(ENGINE_TILE_LIB_FF))
+$(eval $(call engine_two_corners,$(ENGINE_ECO_DIR)/11_eco.odb))
 
 $(ENGINE_ECO_GDS): $(ENGINE_ECO_DIR)/11_eco.odb flow/gds.py $(ENGINE_TILE_GDS)
 	$(PYTHON) flow/gds.py --def $(ENGINE_ECO_DIR)/11_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

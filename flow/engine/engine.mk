@@ -224,13 +224,17 @@ $(addsuffix .odb,$(ENGINE_STAGES)):
 # view only, derated in the constraints.
 ENGINE_TWO_CORNERS := $(addprefix $(ENGINE_DIR)/,7_cts.odb 8_global_route.odb 9_detail_route.odb 9_eco.odb 10_final.odb)
 
-# The settings are private: the tile's own rules, which these stages may
-# call on through its views, must not see the corners.
-$(ENGINE_TWO_CORNERS): private export CORNERS      := SS FF
-$(ENGINE_TWO_CORNERS): private export LIB_FILES_SS := $(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
-$(ENGINE_TWO_CORNERS): private export LIB_FILES_FF := $(call liberty,$(ENGINE_VT),FF) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB_FF))
-$(ENGINE_TWO_CORNERS): private export TILE_LIB_SS  := $(abspath $(ENGINE_TILE_LIB))
-$(ENGINE_TWO_CORNERS): private export TILE_LIB_FF  := $(abspath $(ENGINE_TILE_LIB_FF))
+# $(call engine_two_corners,TARGETS) gives the targets both corners. The
+# settings are private: the tile's own rules, which these stages may call
+# on through its views, must not see the corners.
+define engine_two_corners
+$(1): private export CORNERS      := SS FF
+$(1): private export LIB_FILES_SS := $(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
+$(1): private export LIB_FILES_FF := $(call liberty,$(ENGINE_VT),FF) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB_FF))
+$(1): private export TILE_LIB_SS  := $(abspath $(ENGINE_TILE_LIB))
+$(1): private export TILE_LIB_FF  := $(abspath $(ENGINE_TILE_LIB_FF))
+endef
+$(eval $(call engine_two_corners,$(ENGINE_TWO_CORNERS)))
 
 # The clock tree is the first stage that reads the tile's fast view.
 $(ENGINE_DIR)/7_cts.odb: $(ENGINE_TILE_LIB_FF)
@@ -244,11 +248,7 @@ $(ENGINE_DIR)/hold_classes.rpt: $(ENGINE_DIR)/8_global_route.odb scripts/hold_cl
 	STAGE_IN=$(abspath $<) HOLD_OUT=$(abspath $(basename $@)) HOLD_ESTIMATE=global_routing \
 	    $(call layout,scripts/hold_classes.tcl,$(basename $@).log)
 
-$(ENGINE_DIR)/hold_classes.rpt: private export CORNERS      := SS FF
-$(ENGINE_DIR)/hold_classes.rpt: private export LIB_FILES_SS := $(ENGINE_LIBS) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB))
-$(ENGINE_DIR)/hold_classes.rpt: private export LIB_FILES_FF := $(call liberty,$(ENGINE_VT),FF) $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE_LIB_FF))
-$(ENGINE_DIR)/hold_classes.rpt: private export TILE_LIB_SS  := $(abspath $(ENGINE_TILE_LIB))
-$(ENGINE_DIR)/hold_classes.rpt: private export TILE_LIB_FF  := $(abspath $(ENGINE_TILE_LIB_FF))
+$(eval $(call engine_two_corners,$(ENGINE_DIR)/hold_classes.rpt))
 
 # Final layout, the cells and tiles kept as instances of their own layouts.
 # The kit has no layout of the SRAM, which stays an empty cell.
