@@ -38,7 +38,8 @@ trial ECOs of release 1.3 on the 1.2 candidates, judged by the layout
 flow's own figures; they are recorded in `s1-spares`_, with S2, a whole
 sign-off of the ECO engine ``nfa_engine-halt_seen`` built from R6's layout,
 which failed only its recorded figures, since it ran without ``--record``.
-R6 is the release run of release 1.2.
+R6 is the release run of release 1.2, and R7 that of release 1.3, which
+signed off the tile, the base engine and the ECO engine.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -76,6 +77,9 @@ X4      nfa_engine  ECO, routed      b629300   +69.3     0         +15.1     0  
 R6      nfa_tile    sign-off PASS    3b4a65c   +18.0     0         +13.0     0      4,417.1    `release`_
 R6      nfa_engine  sign-off PASS    3b4a65c   +27.2     0         +11.1     0      2,233.3    `release`_
 S2      ECO engine  sign-off         44c99d4   +27.2     0         +11.1     0      2,233.3    `s1-spares`_
+R7      nfa_tile    sign-off PASS    32d16bb   +18.0     0         +13.0     0      4,417.1    `release`_
+R7      nfa_engine  sign-off PASS    32d16bb   +27.2     0         +11.1     0      2,233.3    `release`_
+R7      ECO engine  sign-off PASS    32d16bb   +27.2     0         +11.1     0      2,233.3    `release`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst

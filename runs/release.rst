@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   release.rst: release runs R1 to R6
+   release.rst: release runs R1 to R7
    ---------------------------------------------------------------------------
 
 ===========================
-R1 to R6: Release runs
+R1 to R7: Release runs
 ===========================
 
 A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
@@ -247,7 +247,7 @@ Figure                           nfa_tile, R5         nfa_tile, R6         nfa_e
 ===============================  ===================  ===================  =====================  =====================
 Setup slack, SS                  +29.5 ps             +18.0 ps             +39.7 ps               +27.2 ps
 Hold slack, FF                   +11.1 ps             +13.0 ps             +4.8 ps                +11.1 ps
-Setup slack, TT and FF           +162.3, +203.6 ps    +155.8, +207.9 ps    +174.7, +230.2 ps      +142.1, +189.7 ps
+Setup slack, TT and FF           +162.3, +203.6 ps    +155.8, +201.2 ps    +174.7, +230.2 ps      +142.1, +189.7 ps
 Placed cells, cell area          28,699, 4,404.9 um2  29,207, 4,417.1 um2  13,772, 2,288.5 um2    13,189, 2,233.3 um2
 Spare cells                      none                 330, 39.45 um2       none                   195, 23.31 um2
 Logic cells at synthesis         25,985               25,985               8,316                  8,448
@@ -300,3 +300,84 @@ the tile boundary. The engine's picture in the README is R6's layout.
 its three steps in 62 minutes, while the ECO engine's whole sign-off S2 and
 its own checks used the same machine; it now also runs the testbench on the
 ECO's patched copy.
+
+7 R7, commit 32d16bb: release 1.3
+=================================
+
+R7 was made from a clean clone of commit 32d16bb beside a copy of the
+locked limits, into an empty build folder, with
+``make -j2 signoff SIGNOFF_FLAGS=--record`` (3 hours 23 minutes, while a CI
+run and a build of the engine in another clone shared the machine), then
+``make handoff``, ``make readme-picture`` and
+``make release-excerpts RELEASE_RUN=R7``. It signs off the tile, the base
+engine and, after them, the ECO engine ``nfa_engine-halt_seen`` built by
+make from the base engine's final layout, then runs the project's own
+checks of both levels and of the ECO engine.
+
+.. code-block:: text
+
+   SIGNOFF PASS nfa_tile: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine: 29 passed; not applicable: frozen, antenna,
+         rebuilt, faults, record
+   SIGNOFF PASS nfa_engine-halt_seen: 30 passed; not applicable: antenna,
+         rebuilt, faults, record
+
+The tile's and the base engine's final layouts and netlists are byte for
+byte R6's, and so are their GDS records but for the time stamps; every
+figure of the two levels and of their own checks equals R6's, bench run
+times aside (tile 123.8 s, engine 139.9 s). The run wrote the ECO engine's
+figures into ``runs/signoff.csv`` for the first time.
+
+The ECO took seven spares of the island ``read_data_0``, 12.4 um from
+``response_rdata[5]``: the flop ``flop0`` (the flag), ``nor2_0``
+(``served``), ``oai21_0`` (``halt | flag & ~served``), ``nand2_0`` and
+``inv_0`` (the flag's D with the core reset), ``inv_1`` (the flag from the
+flop's QN) and ``ao21_0`` (the new D of ``response_rdata[5]``). It reads
+the nets ``_05337_`` (complement of the check state), ``_05745_``
+(complement of a ``STATUS`` read), ``net1013`` (complement of the halt)
+and ``net1116`` (complement of the core reset). 14 nets lost their wires
+and were routed again, all on M1 to M6, so the masks M1 to M6 and V1 to V5
+change against release 1.2; the front end, the contacts, V6 to V8 and M7 to
+M9 do not. The base engine and the ECO engine of R7 compare as below.
+
+=====================================  ====================  ====================
+Figure                                 Base engine (R7)      ECO engine (R7)
+=====================================  ====================  ====================
+Setup slack, SS                        +27.2 ps              +27.2 ps
+Hold slack, FF                         +11.1 ps              +11.1 ps
+Setup slack, TT and FF                 +142.1, +189.7 ps     +141.4, +189.7 ps
+Port register skew, SS                 26.9 ps               26.9 ps
+IR drop, VSS and VDD                   1.15%, 0.85%          1.15%, 0.85%
+Power at the virus, TT                 94.8 mW               94.8 mW
+Placed cells, cell area                13,189, 2,233.3 um2   13,189, 2,233.3 um2
+Wire length                            448,189 um            448,318 um
+Timed endpoints                        16,548                16,550
+Cells added, removed, moved, resized   \-                    0, 0, 0, 0
+Nets rerouted                          \-                    14, on M1 to M6
+``[frozen]`` changes                   \-                    0 in every item
+Router and DRC violations              0 and 0               0 and 0
+Mutants, all and control               29/30, 19/20          29/30, 19/20
+Coverage, lines and branches           99.1%, 99.1%          99.1%, 99.1%
+Bench run time in the simulator        139.9 s               114.9 s
+=====================================  ====================  ====================
+
+The ``[frozen]`` items are ``base_layers`` (cells, places and fill),
+``pins``, ``pin_order``, ``outline``, ``clock_tree`` and the layers V6,
+M7, V7, M8, V8 and M9. ``equiv`` proved the ECO netlist equal to the
+patched RTL synthesized again, and ``rtl``, the bench and the gate
+simulation ran on the patched copy.
+
+The ECO engine's own checks (``make own-checks-eco``) all passed, with the
+figures of the base engine in brackets: flat setup +9.3 ps at SS (+11.2)
+and hold +6.5 ps at FF (+5.8) with the eight tiles; skew between register
+pairs 97.9 ps at SS (97.9) and 69.6 ps at FF (69.5); the ``response_rdata``
+margin +198.3 ps at ``response_rdata[5]`` (+223.1 ps at
+``response_rdata[0]``), against 60 ps; scan shift through all 20 chains of
+the ECO netlist; control outputs known after reset in the patched RTL and
+the ECO netlist (367 samples each); and the read window on the patched
+sources in all nine runs (346 captures). ``make handoff`` built every view
+of both levels and of the ECO engine; the ECO engine's abstract is the same
+as the base engine's, and the tile's models agree with flat timing within
+2.0 ps on every path across the tile boundary. The engine's picture in the
+README is R7's base engine.

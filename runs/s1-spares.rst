@@ -132,7 +132,8 @@ only, and the flop's D pin keeps +383.3 ps of setup at SS.
 S2 is a whole sign-off of the variant ``nfa_engine-halt_seen`` on the ECO
 database that make built from release 1.2's final layout (byte for byte the
 one R6 signed off), without ``--record``. It is not the release run of
-release 1.3, which remains to be made from a clean checkout. Every check
+release 1.3: R7 is, from a clean checkout, and gave the same figures with
+SIGNOFF PASS (release runs, section 7). Every check
 but ``record`` passed; ``record`` needs the variant's figures in
 ``runs/signoff.csv``, which only a run with ``--record`` writes.
 

@@ -18,6 +18,25 @@ nfa_engine,setup_slack_ns,0.027222
 nfa_engine,synth_cells,8475
 nfa_engine,timed_endpoints,16548
 nfa_engine,wire_length_um,448189
+nfa_engine-halt_seen,bench_bytes_per_cycle,1
+nfa_engine-halt_seen,bench_cycles,24782
+nfa_engine-halt_seen,bench_match_latency_cycles,10
+nfa_engine-halt_seen,bench_virus_end_ns,24725.5
+nfa_engine-halt_seen,bench_virus_start_ns,4736.5
+nfa_engine-halt_seen,cell_area_um2,2233.29
+nfa_engine-halt_seen,core_area_um2,267557
+nfa_engine-halt_seen,die_area_um2,267557
+nfa_engine-halt_seen,excepted_endpoints,420
+nfa_engine-halt_seen,exceptions,24
+nfa_engine-halt_seen,hold_slack_ns,0.011101
+nfa_engine-halt_seen,max_delays_ns,1
+nfa_engine-halt_seen,multicycles,3
+nfa_engine-halt_seen,period_ns,1
+nfa_engine-halt_seen,power_mw,94.844
+nfa_engine-halt_seen,setup_slack_ns,0.027232
+nfa_engine-halt_seen,synth_cells,8473
+nfa_engine-halt_seen,timed_endpoints,16550
+nfa_engine-halt_seen,wire_length_um,448318
 nfa_tile,bench_bytes_per_cycle,1
 nfa_tile,bench_cycles,24782
 nfa_tile,bench_match_latency_cycles,10
