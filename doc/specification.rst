@@ -36,10 +36,14 @@ and the tree step of section 5.1. Release 1.1 had added M5 straps over the
 engine's SRAM channels and a testbench check that the match stream is
 work-conserving.
 
-Release 1.3 adds ``STATUS.HALT_SEEN`` to release 1.2's routed engine as a
-metal-only ECO (section 9.2), with the RTL change as a patch that make
-applies to a copy of the sources. It is not yet released: its release run
-has not been made.
+Release 1.3 is the design and flow of commit 32d16bb. It adds
+``STATUS.HALT_SEEN`` to release 1.2's routed engine as a metal-only ECO
+(section 9.2), with the RTL change as a patch that make applies to a copy
+of the sources. In its release run R7 the tile, the engine and the ECO
+engine each give SIGNOFF PASS. The tile and the base engine come out of R7
+byte for byte as in R6, with the same figures, so the figures of this
+document that name R6 hold for release 1.3's base levels as well; those of
+the ECO engine are given in section 9.2.
 
 Data flow
 ~~~~~~~~~
@@ -1239,6 +1243,24 @@ M6, so release 1.3 changes the masks M1 to M6 and V1 to V5 against release
 stay as they were. Its own sign-off configuration (``nfa_engine-halt_seen``)
 holds it to that with a ``[frozen]`` table.
 
+The ECO engine's figures in the release run R7 are listed below, with the
+base engine's of the same run.
+
+=====================================  ====================  ====================
+Figure                                 Base engine           ECO engine
+=====================================  ====================  ====================
+Setup slack, SS                        +27.2 ps              +27.2 ps
+Hold slack, FF                         +11.1 ps              +11.1 ps
+Flat setup at SS, hold at FF           +11.2 ps, +5.8 ps     +9.3 ps, +6.5 ps
+Skew between register pairs, SS, FF    97.9 ps, 69.5 ps      97.9 ps, 69.6 ps
+``response_rdata`` margin, SS          +223.1 ps             +198.3 ps (bit 5)
+IR drop, VSS and VDD                   1.15%, 0.85%          1.15%, 0.85%
+Power at the virus, TT                 94.8 mW               94.8 mW
+Cells added, removed, moved, resized   \-                    0, 0, 0, 0
+Nets rerouted                          \-                    14, on M1 to M6
+=====================================  ====================  ====================
+
+
 -------
 Targets
 -------
@@ -1248,7 +1270,7 @@ each are listed below. The checks named with ``check-`` are the project's own
 checks of the final layouts, run on both levels as sign-off exported them.
 
 ====================================  =============================  =========================================================  ==========================================
-Target                                Value                          Result (release run R6)                                    Checked by
+Target                                Value                          Result (release runs R6 and R7)                            Checked by
 ====================================  =============================  =========================================================  ==========================================
 Clock period                          1.0 ns at SS                   tile +18.0 ps, engine +27.2 ps, both levels +11.2 ps       sign-off timing, ``check-flat-timing``
 Setup and hold uncertainty            30 ps and 8 ps                 counted in every slack here                                sign-off timing, both levels

@@ -11,65 +11,74 @@ the match merge and queue, APB configuration and memory BIST.
 
 ![Engine layout](doc/images/nfa_engine.png)
 
-**Release 1.2 is the design and flow of commit 3b4a65c.** Both levels give
-SIGNOFF PASS in the release run R6, a `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of that commit, and every project check passes on its
-layouts. `make handoff` then built every hand-off view from them. Against
-release 1.1 (commit c456f39, run R5), release 1.2 keeps the RTL (frozen at
-commit 645323c) and adds islands of spare cells to both levels for fixes in
-metal only, a two-cycle setup on the class and tile read-back into
-`response_rdata` with a monitor that checks it, and a step that evens out
-the engine's clock tree after it is built. Later commits add the ECO's
-make rules, sign-off configuration, hand-off and CI steps, the excerpt
-script's ECO part, and documents; a clean build of commit 44c99d4 gave both
-levels' final layouts byte for byte as R6 built them.
+The picture is the base engine of release run R7 (`make readme-picture`);
+the ECO engine differs from it in 14 signal nets.
 
-**Release 1.3 is not yet released.** It is release 1.2's routed engine with
-one metal-only ECO that adds `STATUS.HALT_SEEN` from spare cells
-(`flow/engine/eco_halt_seen.tcl`, the patch `eco/halt_seen.patch` and the
-sign-off configuration `nfa_engine-halt_seen`). Its code is complete from
-commit 44c99d4 on, and `make signoff` signs off the ECO after both base
-levels. Its own sign-off run S2 and its release run are listed under Status.
+**Release 1.3 is the design and flow of commit 32d16bb.** It is release
+1.2's routed engine with one metal-only ECO, which adds `STATUS.HALT_SEEN`
+from spare cells (`flow/engine/eco_halt_seen.tcl`, the patch
+`eco/halt_seen.patch` and the sign-off configuration
+`nfa_engine-halt_seen`). In its release run R7, a `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit, the tile, the
+engine and the ECO engine each give SIGNOFF PASS, and every project check
+passes on their layouts; `make handoff` then built every hand-off view of
+all three. The tile's and the base engine's layouts, netlists and GDS (but
+for the GDS's time stamps) are byte for byte those of release 1.2 in R6.
+Against release 1.2 the ECO changes the engine's masks M1 to M6 and V1 to
+V5 only. Commits 60a8a3a and 3fd1c8b after it state the engine's clock
+tree driver look-up and two-corner settings once; the engine built again
+with them from synthesis on, and the ECO after it, gave the synthesized
+netlist, the final layout and the ECO layout byte for byte as before.
+
+**Release 1.2** (commit 3b4a65c, release run R6) keeps the RTL of release
+1.1 (frozen at commit 645323c) and adds islands of spare cells to both
+levels for fixes in metal only, a two-cycle setup on the class and tile
+read-back into `response_rdata` with a monitor that checks it, and a step
+that evens out the engine's clock tree after it is built.
 
 ## Targets and results
 
-Every figure below comes from the release run R6 of release 1.2 unless its
+Every figure below comes from the release run R7 of release 1.3 unless its
 run says otherwise; [runs/index.rst](runs/index.rst) describes each run, and
-[runs/release.rst](runs/release.rst) the release runs. Setup slack is at SS
-and hold slack at FF. Own checks are the project's checks of the final
-layouts (`make own-checks`), run by `make signoff` after the sign-off of
-both levels.
+[runs/release.rst](runs/release.rst) the release runs. In R7 the tile and
+the base engine give the same figures as in R6, bench run times aside.
+Where the ECO engine's figure differs from the base engine's, it is given
+after it. Setup slack is at SS and hold slack at FF. Own checks are the
+project's checks of the final layouts (`make own-checks`, and `make
+own-checks-eco` of the ECO engine), run by `make signoff` after the
+sign-off of all three.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 1.0 ns, slack 0 or more | setup slack +18.0 ps | R6 |
-| Core clock at SS, engine | 1.0 ns, slack 0 or more | setup slack +27.2 ps | R6 |
-| Hold, tile / engine | slack 0 or more, 8 ps uncertainty | +13.0 ps / +11.1 ps at FF | R6 |
-| Flat timing over both levels | slack 0 or more | setup +11.2 ps at SS, hold +5.8 ps at FF | R6, own checks |
-| Skew between register pairs of both levels | 100 ps | 97.9 ps at SS, 69.5 ps at FF (arrival spread midway 67.9 and 49.5 ps, for information) | R6, own checks |
-| Read-data margin for the ECO | 60 ps at SS on every `response_rdata` endpoint | +223.1 ps at worst | R6, own checks |
-| Stream and APB port budgets | 400 ps, 550 ps, 5 ns | met in sign-off's timing of both modes | R6 |
-| Throughput under the power virus | 0.995 byte/cycle | 1.000, also on the final netlist | R6 |
-| Match latency | 12 cycles | 10 as the testbench counts, from the beat's acceptance (9 from the byte's issue) | R6 |
-| Tile outline | 8,010 um2 | 127.872 x 62.640 um, 8,009.9 um2 | R6 |
-| Engine outline | 267,558 um2 | L in a 709.344 x 377.190 um box, 267,557.5 um2 | R6 |
-| Tile utilization | 52% | 52.3% as synthesized, 58.5% routed | R6, own checks |
-| Spare cells | about 1% of each level's cell area | tile 22 islands, 330 cells, 39.45 um2 (0.89%); engine 13 islands, 195 cells, 23.31 um2 (1.04%) | R6 |
-| Channels between tiles | 10 um | 9.98 um | R6, own checks |
-| SLVT share | 28% | 0% (LVT 5.2% in the tile, 17.0% at the top) | R6, own checks |
-| Routing layers | tile M1-M6, top M1-M7, M8-M9 supply only | met | R6 |
-| Tile IR drop, own share | 0.8% (aim 0.64%) | VDD 0.21% (1.45 mV), VSS 0.20% (1.38 mV) | R6 |
-| Engine IR drop, own share | 1.6% (aim 1.28%) | VSS 1.15% (8.06 mV), VDD 0.85% (5.95 mV) | R6 |
-| IR drop per placement, both levels | 2.4% at virus power (3% at 1.25x) | 1.02% at worst (tile 6, VSS, 7.13 mV), 1.27% at 1.25 times | R6, own checks |
-| SRAM power as counted | 2.0 mW or more | 2.82 to 2.85 mW | R6, own checks |
-| Power at the power virus (TT) | none | 8.42 mW a tile, 94.8 mW the engine with its tiles and SRAMs | R6 |
+| Core clock at SS, tile | 1.0 ns, slack 0 or more | setup slack +18.0 ps | R7 |
+| Core clock at SS, engine | 1.0 ns, slack 0 or more | setup slack +27.2 ps; ECO engine +27.2 ps | R7 |
+| Hold, tile / engine | slack 0 or more, 8 ps uncertainty | +13.0 ps / +11.1 ps at FF; ECO engine +11.1 ps | R7 |
+| Flat timing over both levels | slack 0 or more | setup +11.2 ps at SS, hold +5.8 ps at FF; ECO engine +9.3 ps and +6.5 ps | R7, own checks |
+| Skew between register pairs of both levels | 100 ps | 97.9 ps at SS, 69.5 ps at FF (arrival spread midway 67.9 and 49.5 ps, for information); ECO engine 97.9 ps and 69.6 ps | R7, own checks |
+| Read-data margin for the ECO | 60 ps at SS on every `response_rdata` endpoint | +223.1 ps at worst; ECO engine +198.3 ps, at `response_rdata[5]` | R7, own checks |
+| Stream and APB port budgets | 400 ps, 550 ps, 5 ns | met in sign-off's timing of both modes | R7 |
+| Throughput under the power virus | 0.995 byte/cycle | 1.000, also on the final netlist | R7 |
+| Match latency | 12 cycles | 10 as the testbench counts, from the beat's acceptance (9 from the byte's issue) | R7 |
+| Tile outline | 8,010 um2 | 127.872 x 62.640 um, 8,009.9 um2 | R7 |
+| Engine outline | 267,558 um2 | L in a 709.344 x 377.190 um box, 267,557.5 um2 | R7 |
+| Tile utilization | 52% | 52.3% as synthesized, 58.5% routed | R7, own checks |
+| Spare cells | about 1% of each level's cell area | tile 22 islands, 330 cells, 39.45 um2 (0.89%); engine 13 islands, 195 cells, 23.31 um2 (1.04%), of which the ECO uses 7 | R7 |
+| Metal-only ECO | no cell added, removed, moved or resized; cells, pins, pin order, outline, clock tree and V6 to M9 as in release 1.2 | 0, 0, 0 and 0; 14 nets rerouted on M1 to M6; `frozen` passes | R7 |
+| Channels between tiles | 10 um | 9.98 um | R7, own checks |
+| SLVT share | 28% | 0% (LVT 5.2% in the tile, 17.0% at the top) | R7, own checks |
+| Routing layers | tile M1-M6, top M1-M7, M8-M9 supply only | met | R7 |
+| Tile IR drop, own share | 0.8% (aim 0.64%) | VDD 0.21% (1.45 mV), VSS 0.20% (1.38 mV) | R7 |
+| Engine IR drop, own share | 1.6% (aim 1.28%) | VSS 1.15% (8.06 mV), VDD 0.85% (5.95 mV); ECO engine the same | R7 |
+| IR drop per placement, both levels | 2.4% at virus power (3% at 1.25x) | 1.02% at worst (tile 6, VSS, 7.13 mV), 1.27% at 1.25 times | R7, own checks |
+| SRAM power as counted | 2.0 mW or more | 2.82 to 2.85 mW | R7, own checks |
+| Power at the power virus (TT) | none | 8.42 mW a tile, 94.8 mW the engine with its tiles and SRAMs; ECO engine 94.8 mW | R7 |
 | Tile cells, first synthesis | 26,000 (estimate) | 25,985 logic cells at 262 states | T6 |
-| Top cells | 14,000 (estimate, corrected) | 8,448 cells without buffers and ties | R6 |
-| Scan chains | 2,300 flops | 2,288 at most, 20 chains | R6, own checks |
-| Mutants caught, tile / engine | 85% and 70% | 100% and 100% / 96.7% and 95% | R6 |
-| Coverage, tile / engine | 90% of lines and branches | 100% / 99.1% of lines and 99.1% of branches | R6 |
-| DRC and router violations | 0 | 0 at both levels | R6 |
-| Tile models against flat timing | 10 ps | 2.0 ps at most on paths across the tile boundary | R6, `make handoff` |
+| Top cells | 14,000 (estimate, corrected) | 8,448 cells without buffers and ties | R7 |
+| Scan chains | 2,300 flops | 2,288 at most, 20 chains; ECO engine 20 chains | R7, own checks |
+| Mutants caught, tile / engine | 85% and 70% | 100% and 100% / 96.7% and 95%; ECO engine on the patched copy 96.7% and 95% | R7 |
+| Coverage, tile / engine | 90% of lines and branches | 100% / 99.1% of lines and 99.1% of branches; ECO engine 99.1% and 99.1% | R7 |
+| DRC and router violations | 0 | 0 at both levels and in the ECO engine | R7 |
+| Tile models against flat timing | 10 ps | 2.0 ps at most on paths across the tile boundary | R7, `make handoff` |
 
 The mutants drawn by the sign-off command are caught as below. The
 survivors of the engine and the reason why no test catches each are written
@@ -79,12 +88,40 @@ in [signoff/nfa_engine.toml](signoff/nfa_engine.toml).
 |---|---|---|---|
 | `nfa_tile` | 30 of 30 (100%, bar 85%) | 20 of 20 (100%, bar 70%) | none |
 | `nfa_engine` | 29 of 30 (96.7%) | 19 of 20 (95%) | 5: a BIST element compare held at 1, equivalent; 103: a repetition counter's reset value, equivalent, since it is reloaded before it is read |
+| `nfa_engine-halt_seen`, patched copy | 29 of 30 (96.7%) | 19 of 20 (95%) | the base engine's 5 and 103 |
 
 ## Status
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- Both levels, with SIGNOFF PASS at sign-off's full set of checks in R6:
+- The ECO engine `nfa_engine-halt_seen`, with SIGNOFF PASS at sign-off's
+  full set of checks in R7, among them `frozen` (no change to the cells and
+  their places, fill included, pins, pin order, outline, clock tree or the
+  wires and vias of V6 to M9 against release 1.2's final layout), `equiv`
+  against the patched RTL synthesized again, `rtl`, the bench and gate
+  simulation on the patched copy, and its own targets (0 cells added,
+  removed, moved or resized; 14 nets rerouted on M1 to M6).
+- `STATUS[5]` `HALT_SEEN` in the Snaefell-NFA Interface, its rows where
+  requests meet, and the review table's rows for the change; the patch in
+  `eco/` with its bench cases on the patched copy (a halt between two
+  reads, a halt in the clearing cycle, no halt since the last read, refused
+  accesses, the core reset alone, the APB reset during a `STATUS` read, a
+  read in the first cycle after each reset).
+- The ECO stage on release 1.2's routed engine as make rebuilds it: seven
+  spares of the island `read_data_0`, 12.4 um from `response_rdata[5]`
+  (the flop, NOR2, OAI21, NAND2, two INV, AO21), joined to nets found by
+  their function of named registers (record S1, and R7 in
+  [runs/release.rst](runs/release.rst)).
+- The ECO engine's own checks: flat timing and skew with the eight tiles,
+  the `response_rdata` margin, scan shift through its 20 chains, control
+  outputs known after reset, and the read window on the patched sources.
+- Its hand-off views in `build/handoff/nfa_engine-halt_seen/` (GDS, LEF,
+  Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order),
+  and the integration notes' list of the masks that release 1.3 changes.
+
+Closed in release 1.2 and signed off again in R7:
+
+- Both levels, with SIGNOFF PASS at sign-off's full set of checks:
   timing in both modes at SS, TT and FF, electrical rules, routing, DRC, LVS,
   equivalence, crossings, power and static IR drop at the power virus,
   gate simulation of the synthesized and final netlists, coverage and
@@ -107,9 +144,9 @@ Closed in release 1.2:
   and every spine region of the engine (record S1).
 - The read-data margin: the class and tile read-back into `response_rdata`
   has two cycles for setup, backed by the read-window monitor, and every
-  `response_rdata` endpoint keeps +223.1 ps at SS. The trial ECOs on the
-  candidates (X1 to X4) routed with no violation and left the flag's read
-  path at +177.4 ps (record S1).
+  `response_rdata` endpoint keeps +223.1 ps at SS (+198.3 ps in the ECO
+  engine). The trial ECOs on the candidates (X1 to X4) routed with no
+  violation and left the flag's read path at +177.4 ps (record S1).
 - The skew target, which the first layout with spares missed (121.8 ps at
   SS): the engine's flow now evens out the tree after it is built (record
   S1, trials K2).
@@ -118,44 +155,19 @@ Closed in release 1.2:
   port keep-out window, the M5 strap width and spacing and the spine pair's
   step are each stated once.
 
-Release 1.3 (`STATUS.HALT_SEEN` as a metal-only ECO) stands as follows:
-
-- Done: the interface document's register and collision rows, the patch in
-  `eco/` with its testbench cases, the ECO stage on release 1.2's routed
-  engine, its own sign-off configuration with a `[frozen]` table and its
-  own targets, its own checks and its hand-off views, all from `make`. In
-  the variant's function run on the patched copy, all eleven runs pass,
-  coverage is 99.1% of lines and branches, and 29 of 30 and 19 of 20
-  mutants are caught (the survivors are the base engine's equivalent 5 and
-  103).
-- S2, a whole sign-off of the ECO engine built by make from R6's layout
-  (not a release run, and without `--record`): 30 checks pass, among them
-  `frozen` (no change to the cells and their places, fill, pins, pin order,
-  outline, clock tree or the wires and vias of V6 to M9), `equiv` against
-  the patched RTL synthesized again, `rtl`, gate simulation, timing (setup
-  +27.2 ps at SS, hold +11.1 ps at FF), IR (1.15% VSS) and the own targets
-  (0 cells added, removed, moved or resized, 14 nets rerouted on M1 to M6).
-  Only `record` fails: `runs/signoff.csv` has no figures of the variant,
-  which only a run with `--record` writes. Its own checks all pass (flat
-  skew 97.9 ps, `response_rdata[5]` margin +198.3 ps), and `make
-  handoff-eco` built every view of the ECO engine from S2, its abstract
-  equal to R6's. Record S1 gives the figures.
-- Open: the release run of release 1.3 from a clean checkout, which could
-  not follow release 1.2's in the time of this work, and with it the
-  recorded figures of the variant and its hand-off views.
-
 Open, each in [signoff/pending](signoff/pending) or below:
 
-- The testbench's eleven runs take 38.9 to 118 s together in the sign-off's
-  simulator, depending on machine load, against the 40 s aim: 109.9 s in
-  the tile's and 118.1 s in the engine's sign-off of R6, while the machine
-  also built and checked the ECO (`bench-run-time`). About a third of the
+- The testbench's eleven runs take 38.9 to 140 s together in the sign-off's
+  simulator, depending on machine load, against the 40 s aim: 123.8 s in
+  the tile's, 139.9 s in the engine's and 114.9 s in the ECO engine's
+  sign-off of R7, which shared the machine with a CI run
+  (`bench-run-time`). About a third of the
   cycles are configuration, at about 17.8 clock cycles a word in the frozen
   RTL's request handshake.
 - Weaknesses, none of them a failing check: the skew between register pairs
   at SS, 97.9 ps, leaves 2.1 ps to the 100 ps target (tile 7's `hold`
   register against the halt copy beside tile 3), and flat hold at FF is
-  +5.8 ps; the tile's setup slack fell from +29.5 to +18.0 ps with the spares;
+  +5.8 ps (+6.5 ps in the ECO engine); the tile's setup slack fell from +29.5 to +18.0 ps with the spares;
   the DRC deck runs on a sample of windows and does not judge markers in
   rules that the kit's own blocks break; the SRAM has a typical-only timing
   view, so its arcs at SS and FF are estimates; the engine's drop at each
@@ -167,7 +179,11 @@ Open, each in [signoff/pending](signoff/pending) or below:
   the present event buffers; the top's scan chains are stitched by
   placement, not by clock leaf; the read-window monitor binds into the RTL
   and runs outside the sign-off's bench, which may not reach inside the
-  design.
+  design; the ECO engine's IR maps per placement, SRAM power, utilization
+  and channels are not checked again, since the ECO changes only 14 signal
+  nets on M1 to M6 and sign-off's own IR drop of the ECO engine equals the
+  base's; the tile models are compared with flat timing on the base engine
+  only, whose tile boundaries the ECO leaves as they were.
 
 ## Building and testing
 
