@@ -1260,7 +1260,6 @@ Cells added, removed, moved, resized   \-                    0, 0, 0, 0
 Nets rerouted                          \-                    14, on M1 to M6
 =====================================  ====================  ====================
 
-
 -------
 Targets
 -------

@@ -167,7 +167,8 @@ Open, each in [signoff/pending](signoff/pending) or below:
 - Weaknesses, none of them a failing check: the skew between register pairs
   at SS, 97.9 ps, leaves 2.1 ps to the 100 ps target (tile 7's `hold`
   register against the halt copy beside tile 3), and flat hold at FF is
-  +5.8 ps (+6.5 ps in the ECO engine); the tile's setup slack fell from +29.5 to +18.0 ps with the spares;
+  +5.8 ps (+6.5 ps in the ECO engine); the tile's setup slack fell from
+  +29.5 to +18.0 ps with the spares;
   the DRC deck runs on a sample of windows and does not judge markers in
   rules that the kit's own blocks break; the SRAM has a typical-only timing
   view, so its arcs at SS and FF are estimates; the engine's drop at each
