@@ -381,3 +381,6 @@ of both levels and of the ECO engine; the ECO engine's abstract is the same
 as the base engine's, and the tile's models agree with flat timing within
 2.0 ps on every path across the tile boundary. The engine's picture in the
 README is R7's base engine.
+
+``.ci/run`` on a clean clone of commit 3fd1c8b, with an empty home, passed
+its three steps in 70 minutes, while R7 used the same machine.
