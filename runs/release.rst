@@ -383,4 +383,6 @@ as the base engine's, and the tile's models agree with flat timing within
 README is R7's base engine.
 
 ``.ci/run`` on a clean clone of commit 3fd1c8b, with an empty home, passed
-its three steps in 70 minutes, while R7 used the same machine.
+its three steps in 70 minutes, while R7 used the same machine; on commit
+3025550, which brought the documents to release 1.3, it passed them in 46
+minutes.
