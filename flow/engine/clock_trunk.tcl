@@ -245,9 +245,19 @@ foreach nets [list $gated_nets $tap_nets] {
 }
 
 # pclk gets its own tree from a root buffer at the port, as in the 1.0 GHz
-# engine.
+# engine. The nets behind its clock gates are listed too, or they get no
+# tree, and the APB hold gate drives its 51 registers on one net.
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_nets [list [$pclk_net getName]]
+foreach iterm [$pclk_net getITerms] {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend pclk_nets [[$gated getNet] getName]
+    }
+}
+puts "clock: pclk nets [llength $pclk_nets]: $pclk_nets"
 clock_tree_synthesis \
-    -clk_nets             [list [[[$block findBTerm pclk] getNet] getName]] \
+    -clk_nets             $pclk_nets \
     -root_buf             $::env(ENGINE_CLOCK_ROOT_BUFFER) \
     -buf_list             $::env(ENGINE_CLOCK_BUFFERS) \
     -sink_clustering_size $::env(ENGINE_CLOCK_CLUSTER_SIZE) \
