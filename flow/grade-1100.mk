@@ -46,6 +46,10 @@ override ENGINE_RTL = $(addprefix $(HALT_SEEN_DIR)/,$(sort $(wildcard rtl/lib/*.
 # 126.144 x 64.800 um.
 override export TILE_DIE := 127.872 62.640
 
+# The engine's pins take their shapes from the 1.0 GHz floorplan's list
+# (make engine-pins), since the pin placer spreads them by the netlist.
+override export ENGINE_PIN_LIST := $(abspath flow/engine/pins.txt)
+
 # ---------------------------------------------------------------------------
 # Threshold voltages
 # ---------------------------------------------------------------------------

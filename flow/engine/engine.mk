@@ -179,7 +179,7 @@ $(ENGINE_DIR)/%: export MACRO_LIBS := $(ENGINE_SRAM_LIB) $(abspath $(ENGINE_TILE
 $(ENGINE_DIR)/%: export FLOW_DIR   := $(abspath $(ENGINE_FLOW))
 $(ENGINE_DIR)/%: export SCAN_ENABLE := scan_en
 
-.PHONY: engine engine-synth engine-floorplan engine-grid engine-place engine-cts engine-global-route \
+.PHONY: engine engine-synth engine-floorplan engine-pins engine-grid engine-place engine-cts engine-global-route \
         engine-route engine-final engine-gds engine-picture engine-bumps engine-clean
 
 engine:              engine-gds engine-picture
@@ -202,7 +202,7 @@ $(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_TILE_LIB
 ENGINE_GR_IN := $(if $(VT_STAGE),$(ENGINE_DIR)/7_vt_plan,$(ENGINE_DIR)/7_cts)
 
 # Layout stages, each from the database of the one before
-$(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_LOAD) $(ENGINE_TILE_LEF)
+$(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_LOAD) $(ENGINE_TILE_LEF) $(ENGINE_PIN_LIST)
 	unset STAGE_IN; STAGE_OUT=$(abspath $(basename $@)) $(call layout,$(ENGINE_FLOW)/floorplan.tcl,$(basename $@).log)
 
 $(ENGINE_DIR)/2_scan_swap.odb:    $(ENGINE_DIR)/1_floorplan.odb    flow/scan_swap.tcl              $(ENGINE_LOAD)
@@ -276,6 +276,13 @@ $(ENGINE_GDS): $(ENGINE_DIR)/10_final.odb flow/gds.py $(ENGINE_TILE_GDS)
 engine-bumps: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_FLOW)/bumps.tcl $(ENGINE_FLOW)/notch.tcl
 	STAGE_IN=$(abspath $<) BUMPS_OUT=$(abspath $(ENGINE_FLOW)/bumps.toml) \
 	    $(call layout,$(ENGINE_FLOW)/bumps.tcl,$(ENGINE_DIR)/bumps.log)
+
+# Pin shapes of the 1.0 GHz floorplan, from which the grade places its pins.
+# The committed list is written anew from that floorplan.
+engine-pins: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_FLOW)/pin_list.tcl
+	$(if $(GRADE),$(error engine-pins lists the 1.0 GHz floorplan: run it without GRADE))
+	STAGE_IN=$(abspath $<) PINS_OUT=$(abspath $(ENGINE_FLOW)/pins.txt) \
+	    $(call layout,$(ENGINE_FLOW)/pin_list.tcl,$(ENGINE_DIR)/pins.log)
 
 # Pictures: the placement without supply wires, the grid with M8 and M9 only
 engine-picture: $(ENGINE_DIR)/6_detail_place.png $(ENGINE_DIR)/3_grid.png

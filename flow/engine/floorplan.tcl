@@ -405,8 +405,37 @@ for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
     lappend keep_out -exclude [format "bottom:%.3f-%.3f" [expr {max(0.0, $x - $keep_before)}] [expr {$x + $keep_after}]]
 }
 
-place_pins -hor_layers $::env(ENGINE_PIN_LAYER_HORIZONTAL) -ver_layers $::env(ENGINE_PORT_LAYER_VERTICAL) \
-           -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks {*}$keep_out
+# A listed floorplan (ENGINE_PIN_LIST, written by pin_list.tcl) gives every
+# pin its shape; each signal pin must be listed once.
+if {[info exists ::env(ENGINE_PIN_LIST)]} {
+    set listed [open $::env(ENGINE_PIN_LIST)]
+    set placed 0
+    foreach line [split [read $listed] "\n"] {
+        if {[regexp {^# units (\d+)} $line -> units] && $units != $dbu} {
+            error "floorplan: pin list in $units units a micron, the block in $dbu"
+        }
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name layer x_min y_min x_max y_max
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]] > 0} {
+            error "floorplan: listed pin $name is not an unplaced port"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x_min $y_min $x_max $y_max
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $listed
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: port [$bterm getName] is not in the pin list"
+        }
+    }
+    puts "floorplan: $placed pins placed from the list"
+} else {
+    place_pins -hor_layers $::env(ENGINE_PIN_LAYER_HORIZONTAL) -ver_layers $::env(ENGINE_PORT_LAYER_VERTICAL) \
+               -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks {*}$keep_out
+}
 
 # ---------------------------------------------------------------------------
 # Results
