@@ -46,6 +46,12 @@ override ENGINE_RTL = $(addprefix $(HALT_SEEN_DIR)/,$(sort $(wildcard rtl/lib/*.
 # 126.144 x 64.800 um.
 override export TILE_DIE := 127.872 62.640
 
+# The tile is synthesized as the 1.0 GHz tile is, at 1000 ps, whose netlist
+# fills the kept outline at the 52% target. At 909 ps synthesis sized cells
+# up by 72 um2 on ideal wires (53.3%), which the layout's repair and
+# threshold-voltage stage size again anyway on placed wires.
+$(TILE_DIR)/synth/nfa_tile.v: override export CLK_PERIOD := 1000
+
 # The engine's pins take their shapes from the 1.0 GHz floorplan's list
 # (make engine-pins), since the pin placer spreads them by the netlist.
 override export ENGINE_PIN_LIST := $(abspath flow/engine/pins.txt)
