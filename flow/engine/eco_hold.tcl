@@ -78,6 +78,41 @@ if {[info exists ::env(ENGINE_VT_ECO_MARGIN)]} {
     }
     puts [format "routed: %d cells on %d paths under %s ps set to SLVT, worst slack %.1f to %.1f ps" \
               [llength $changed] [llength $ends] $::env(ENGINE_VT_ECO_MARGIN) $before [worst_slack -max]]
+
+    # Hold cells on those paths then take their SLVT or else LVT twin where
+    # the hold slack through them, shift paths included, stays at the ECO's
+    # hold margin; any other keeps its voltage.
+    set hold_cells {}
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set inst [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$inst ne "" && [string match HB*_ASAP7_75t_R [get_property $inst ref_name]]} {
+                lappend hold_cells [get_full_name $inst]
+            }
+        }
+    }
+    set before [worst_slack -max]
+    set faster 0
+    unset_case_analysis $scan_enable
+    foreach name [lsort -unique $hold_cells] {
+        set master [get_property [get_cells $name] ref_name]
+        set kept   $master
+        foreach twin [list [slvt_twin $master] [regsub {_R$} $master _L]] {
+            replace_cell $name $twin
+            if {[get_property [get_pins $name/Y] slack_min] >= $::env(ENGINE_ECO_HOLD_MARGIN)} {
+                set kept $twin
+                break
+            }
+        }
+        if {$kept eq $master} {
+            replace_cell $name $master
+        } else {
+            incr faster
+        }
+    }
+    set_case_analysis 0 $scan_enable
+    puts [format "routed: %d of %d hold cells on those paths set faster, worst slack %.1f to %.1f ps, hold %.1f ps" \
+              $faster [llength [lsort -unique $hold_cells]] $before [worst_slack -max] [worst_slack -min]]
 }
 
 detailed_placement
