@@ -322,7 +322,9 @@ signoff-1000: signoff-engine signoff-eco
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
 
-signoff-1100:
+# The grade's engine is synthesized from the patched copy, which this make
+# builds once for both sides.
+signoff-1100: eco-halt-seen
 	$(MAKE) GRADE=1100 signoff-grade
 
 signoff-grade: signoff-engine

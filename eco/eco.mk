@@ -34,3 +34,6 @@ eco-halt-seen-function: $(HALT_SEEN_DIR)/design.json
 
 $(HALT_SEEN_DIR)/design.json: $(HALT_SEEN_PATCH) $(ECO_SOURCES) eco/eco.mk
 	$(call eco_copy,$(HALT_SEEN_DIR),$(HALT_SEEN_PATCH))
+
+# The copy's sources come with its description.
+$(HALT_SEEN_DIR)/rtl/%: $(HALT_SEEN_DIR)/design.json ;
