@@ -375,11 +375,11 @@ readme-picture: doc/images/nfa_engine.png doc/images/nfa_tile.png
 
 # Short excerpts of a release run's reports, committed under runs/excerpts
 # after make signoff and make handoff.
-RELEASE_RUN ?= R5
+RELEASE_RUN ?= R8
 
 .PHONY: release-excerpts
 release-excerpts:
-	$(PYTHON) scripts/excerpts.py --run $(RELEASE_RUN) --build $(BUILD) --out runs/excerpts
+	$(PYTHON) scripts/excerpts.py --run $(RELEASE_RUN) --build $(BUILD) --out runs/excerpts --part 1000 --part 1100
 
 # ---------------------------------------------------------------------------
 # Hand-off views

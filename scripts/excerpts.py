@@ -123,6 +123,19 @@ def own_checks_excerpt(build):
     return lines + xcheck_lines(build / "xcheck") + read_window_lines(build / "read_window")
 
 
+def grade_checks_excerpt(folder):
+    folder = Path(folder)
+    lines = flat_lines(folder / "flat", r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew|clk arrival)")
+    lines += [""] + need(folder / "targets" / "targets.txt").read_text().rstrip().splitlines() + [""]
+    lines += pick(need(folder / "ir" / "check.log").read_text().splitlines(), r"^(PASS|FAIL|NOTE)  ", "IR map lines") + [""]
+    for level in ["tile", "engine"]:
+        lines += pick(need(folder / "scan" / level / "shift.log").read_text().splitlines(), r"^scan:|SCAN",
+                      f"scan shift of the {level}")
+    lines += xcheck_lines(folder / "xcheck") + read_window_lines(folder / "read_window") + [""]
+    lines += pick(need(folder / "bench_clock.txt").read_text().splitlines(), r"^(PASS|FAIL)  ", "bench clock lines")
+    return lines + pick(need(folder / "floorplan.txt").read_text().splitlines(), r"^(PASS|FAIL)  ", "floorplan lines")
+
+
 def eco_checks_excerpt(build):
     build = Path(build)
     lines = flat_lines(build / "flat_halt_seen", r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew)")
@@ -169,6 +182,8 @@ def main():
     parser.add_argument("--run", required=True, help="name of the release run")
     parser.add_argument("--build", default="build", help="build folder after make signoff and make handoff")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--part", action="append", choices=["1000", "1100"], required=True,
+                        help="1000: the 1.0 GHz part and its ECO engine; 1100: the 1.1 GHz grade")
     arguments = parser.parse_args()
 
     build = Path(arguments.build)
@@ -199,6 +214,26 @@ def main():
         "model-timing.txt": ("Tile timing models against flat timing, functional mode", [models],
                              lambda: model_excerpt(models)),
     }
+    grade = build / "own-1100"
+    grade_models = build / "handoff-1100" / "model_timing.rpt"
+    grade_files = {
+        "signoff-nfa_tile-1100.txt": ("Sign-off report of the grade's tile nfa_tile-1100", [signoff / "nfa_tile-1100/report.json"],
+                                      lambda: signoff_excerpt(signoff / "nfa_tile-1100", "nfa_tile-1100")),
+        "signoff-nfa_engine-1100.txt": ("Sign-off report of the grade's engine nfa_engine-1100",
+                                        [signoff / "nfa_engine-1100/report.json"],
+                                        lambda: signoff_excerpt(signoff / "nfa_engine-1100", "nfa_engine-1100")),
+        "own-checks-1100.txt": ("Own checks of the grade's final layouts",
+                                [grade / folder for folder in ["flat", "targets", "ir", "scan", "xcheck", "read_window",
+                                                               "bench_clock.txt", "floorplan.txt"]],
+                                lambda: grade_checks_excerpt(grade)),
+        "ir-worst-nodes-1100.txt": ("IR maps of the grade: placements and the ten worst nodes of each level",
+                                    [grade / "ir" / "summary.txt"], lambda: ir_excerpt(grade / "ir" / "summary.txt")),
+        "model-timing-1100.txt": ("Grade tile timing models against flat timing, functional mode", [grade_models],
+                                  lambda: model_excerpt(grade_models)),
+    }
+    files = {name: entry for name, entry in files.items() if "1000" in arguments.part}
+    if "1100" in arguments.part:
+        files.update(grade_files)
     try:
         made = {name: header(title, arguments.run, sources) + make_lines() for name, (title, sources, make_lines) in files.items()}
     except InputError as error:
