@@ -49,7 +49,11 @@ the layout flow's figures and flat timing on its own extraction. GT1 and
 GT2 are the grade tile's sign-off runs, GE1 to GE4 the grade engine's
 (GE1 stopped after timing, GE2 and GE4 timing only), recorded in
 `g7-grade-signoff`_; the area column of the grade's engine runs is the
-flow's final cell area.
+flow's final cell area. G8 to G10 and T8 closed the grade's last misses,
+each judged by a timing-only sign-off and recorded in `g8-grade-closure`_:
+G8 the engine with its pins from the 1.0 GHz list and trees behind
+``pclk``'s gates, on the GT2 tile, T8 the tile synthesized at 1000 ps, G9
+the engine on T8's views and G10 with faster hold cells in its ECO.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -103,6 +107,10 @@ GE1     nfa_engine  timing, stopped  4d4d5fa   -8.1      -44.7     \-        0  
 GE2     nfa_engine  timing only      b327390   -5.7      -28.1     +7.1      \-     \-         `g7-grade-signoff`_
 GE3     nfa_engine  sign-off FAIL    c0f1741   -0.5      -0.5      +7.1      0      2,424.6    `g7-grade-signoff`_
 GE4     nfa_engine  timing only      4674a5a   -0.4      -0.6      +7.5      \-     2,429.7    `g7-grade-signoff`_
+G8      nfa_engine  timing only      efb0848   +26.7     0         +1.9      \-     2,426.1    `g8-grade-closure`_
+T8      nfa_tile    timing only      4fa06f6   +24.9     0         +8.7      \-     4,443.1    `g8-grade-closure`_
+G9      nfa_engine  timing only      4fa06f6   +0.7      0         +4.4      \-     2,466.4    `g8-grade-closure`_
+G10     nfa_engine  timing only      cadd505   +25.4     0         +4.5      \-     2,466.4    `g8-grade-closure`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst
@@ -136,6 +144,7 @@ I1      power-virus IR hot spots of the engine                `i1-ir`_
 M1      tile timing models against flat timing                `m1-models`_
 ======  ====================================================  ==============================
 
+.. _g8-grade-closure: g8-grade-closure.rst
 .. _h1-hold: h1-hold.rst
 .. _k1-skew: k1-skew.rst
 .. _i1-ir: i1-ir.rst

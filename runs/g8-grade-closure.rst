@@ -1,0 +1,132 @@
+..
+   ---------------------------------------------------------------------------
+   g8-grade-closure.rst: closing the grade's last misses
+   ---------------------------------------------------------------------------
+
+=====================================================
+G8 to G10, T8: Closing the grade's last misses
+=====================================================
+
+GE3 and GE4 (`g7-grade-signoff`_) left four misses of the grade: setup at SS
+on a stream input, clock slew on ``pclk``, the engine's pins placed
+elsewhere than in the 1.0 GHz engine, and the tile's synthesized cells over
+the utilization band. Each run below was built by ``make GRADE=1100`` in a
+folder of its own and judged by ``signoff run ... --only slack,clocks`` (the
+tile: ``--only slack``) with an ``--out`` of its own; the sign-off also
+reported the pending rows of these misses as having nothing left under them.
+
+1 Clock slew on pclk
+====================
+
+The 46 pins over the limit in GE4 all hang on one net, ``_04460_``, which the
+APB hold gate ``u_apb.u_hold_gate.u_icg`` drives directly to its 51
+registers. The trunk plan hands the tree builder a list of nets, and a net
+behind a clock gate gets a tree only if listed; the list for ``pclk`` held
+``pclk`` alone. Commit 0876fb7 lists the nets behind ``pclk``'s clock gates
+too (the layout log now reads ``clock: pclk nets 2: pclk _04460_``). In G8,
+G9 and G10 the clock slew passes at every corner.
+
+2 Engine pins
+=============
+
+The pin placer spreads pins inside their edge regions by the netlist, and
+the grade's netlist differs from the 1.0 GHz one. Commit efb0848 writes the
+1.0 GHz floorplan's pin shapes to ``flow/engine/pins.txt`` (``make
+engine-pins``, ``flow/engine/pin_list.tcl``), and the grade's floorplan
+places every pin from that list, stopping on a port that is missing from it
+or a listed pin that is not an unplaced port. The grade's floorplan then
+holds all 276 signal pins with the 1.0 GHz shapes (same_floorplan.py
+against the 1.0 GHz sign-off's layout: 276 of 278, the two missing being the
+supply pins that the grid stage adds).
+
+With the stream inputs at their 1.0 GHz places, G8 (the engine of commits
+0876fb7 and efb0848 on the GT2 tile) closed the stream input path:
+
+===============================  ========================  ========================
+Figure                           GE4                       G8
+===============================  ========================  ========================
+Setup at SS, sign-off            -0.4 ps                   +26.7 ps
+Worst setup path                 ``s_axis_tvalid`` to      ``m_axis_tready`` to
+                                 the converter             the queue's out gate
+Hold at FF, sign-off             +7.5 ps                   +1.9 ps (tile 7's class
+                                                           register to a scan input)
+Clock slew at TT                 70.3 ps, 46 pins          met
+Flow's final setup / hold        +13.9 / +8.1 ps           +27.1 / +4.3 ps
+Top cells, SLVT / LVT share      \-                        15,870, 3.6% / 22.3%
+===============================  ========================  ========================
+
+3 Tile at the utilization target
+================================
+
+The grade's tile netlist, synthesized at 909 ps on ideal wires, had 26,816
+cells of 3,720.6 um2 against 25,990 cells of 3,648.6 um2 at 1000 ps, and
+filled 53.3% of the kept core. Commit 4fa06f6 synthesizes the grade's tile
+at 1000 ps, as the 1.0 GHz tile; the netlist fills 52.33% (the synthesis log:
+``utilization 52.33 %``), and the layout's repair and threshold-voltage stage
+close 909 ps on placed wires. T8 is that tile:
+
+===============================  ========================  ========================
+Figure                           GT2 (909 ps netlist)      T8 (1000 ps netlist)
+===============================  ========================  ========================
+Synthesized cells, area          26,816, 3,720.6 um2       25,990, 3,648.6 um2
+Utilization as synthesized       53.3%                     52.3%
+Threshold-voltage stage          846 SLVT, +32.2 ps        1,695 SLVT, +40.5 ps
+Flow's final setup SS / hold FF  +27.9 / +13.0 ps          +10.9 / +9.4 ps
+Sign-off setup SS / hold FF      +38.5 / +12.1 ps          +24.9 / +8.7 ps
+Final cells, area                30,496, 4,522.9 um2       29,562, 4,443.1 um2
+SLVT / LVT share                 2.8% / 16.8%              5.7% / 10.8%
+Mean clock insertion, SS (flow)  168.4 ps                  172.1 ps
+===============================  ========================  ========================
+
+The tile keeps more than the 15 ps at its own level that flat timing needs.
+A second tile with the stage's target at 60 ps instead of 40 (T8b) reached
++61.1 ps after the stage with 2,757 SLVT cells (9.3%); it was not routed,
+since T8 already met the need with half the SLVT cells.
+
+4 Engine on the new tile
+========================
+
+G9 is the engine of G8's settings built on T8's views. Its threshold-voltage
+stage stopped at -5.5 ps with nine ends left, all on ``m_axis_tready`` into
+the match queue, whose cells were already SLVT; the routed ECO set 27 more
+cells to SLVT and the flow ended at -2.1 ps. The sign-off read setup +0.7 ps
+at SS on ``m_axis_tready`` to ``u_queue.count[0]``, and hold +4.4 ps at FF.
+The path at SS, from the flow's final report:
+
+::
+
+    m_axis_tready (in)                               1.1
+    input5275/Y (BUFx6f_ASAP7_75t_SL)               20.6
+    _10000_ .. _12756_ (4 cells, SLVT)             113.4
+    hold8684/Y (HB1xp67_ASAP7_75t_R)                39.6
+    _12759_/Y (AO32x1_ASAP7_75t_SL)                 29.2
+    hold8897/Y (HB1xp67_ASAP7_75t_R)                34.0
+    capture clock 77 ps ahead of the input's reference register
+
+The two hold cells are needed: at FF the queue's count is clocked about
+55 ps after the input's reference register, and without them the input's
+hold would be about -3 ps (+22.2 ps with them, flow's extraction). They are
+RVT, since both the threshold-voltage stage and the ECO leave hold cells at
+their voltage. Commit cadd505 lets the routed ECO, after its SLVT swap, set
+each hold cell on the paths under its margin to its SLVT or else its LVT
+twin where the hold slack through the cell, shift paths included, stays at
+the ECO's 15 ps hold margin. All 13 such cells took a twin (G10):
+
+===============================  ========================  ========================
+Figure                           G9                        G10
+===============================  ========================  ========================
+Setup at SS, sign-off            +0.7 ps                   +25.4 ps
+Worst setup path                 ``m_axis_tready`` to      ``m_axis_tready`` to
+                                 ``count[0]``              ``count[3]``
+Hold at FF, sign-off             +4.4 ps                   +4.5 ps (queue read
+                                                           pointer to an entry)
+Clock slew at TT                 met                       met
+Flow's final setup / hold        -2.1 / +5.4 ps            +23.8 / +5.4 ps
+Top cells, area                  15,360, 2,466.4 um2       15,360, 2,466.4 um2
+SLVT / LVT share                 1.1% / 18.1%              1.2% / 18.1%
+Registers' mean insertion, SS    543.6 ps                  543.6 ps
+===============================  ========================  ========================
+
+G10 is the layout that the release run R8 builds again from a clean clone.
+
+.. _g7-grade-signoff: g7-grade-signoff.rst
