@@ -288,7 +288,7 @@ own-checks-grade:
 	    READ_WINDOW_TB="$(HALT_SEEN_MODEL) $(HALT_SEEN_DIR)/tb/nfa_engine_tb.sv $(HALT_SEEN_DIR)/tb/read_window_check.sv" \
 	    READ_WINDOW_RUNS="$(addsuffix $(COMMA)period_ns=$(BENCH_PERIOD_NS),$(READ_WINDOW_RUNS))"
 
-own-checks-grade-fail: own-checks-fail check-bench-clock-fails check-grade-floorplan-fails
+own-checks-grade-fail: own-checks-fail check-bench-clock-fails check-grade-floorplan-fails check-pin-list-fails
 
 # Every testbench run of both levels' sign-off must report the bench clock.
 check-bench-clock:

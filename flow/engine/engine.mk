@@ -284,6 +284,17 @@ engine-pins: $(ENGINE_DIR)/1_floorplan.odb $(ENGINE_FLOW)/pin_list.tcl
 	STAGE_IN=$(abspath $<) PINS_OUT=$(abspath $(ENGINE_FLOW)/pins.txt) \
 	    $(call layout,$(ENGINE_FLOW)/pin_list.tcl,$(ENGINE_DIR)/pins.log)
 
+# A pin list that lacks a port must stop the floorplan.
+.PHONY: check-pin-list-fails $(ENGINE_DIR)/fails/pins
+check-pin-list-fails: $(ENGINE_DIR)/fails/pins
+
+$(ENGINE_DIR)/fails/pins: $(ENGINE_NETLIST) $(ENGINE_TILE_LEF)
+	mkdir -p $@
+	sed -f tests/cases/pin_list_missing.sed $(ENGINE_FLOW)/pins.txt > $@/pins.txt
+	! cmp -s $(ENGINE_FLOW)/pins.txt $@/pins.txt
+	unset STAGE_IN; ENGINE_PIN_LIST=$(abspath $@/pins.txt) STAGE_OUT=$(abspath $@/1_floorplan) \
+	    $(call layout_fails,$(ENGINE_FLOW)/floorplan.tcl,$@/1_floorplan.log,floorplan: port s_axis_tvalid is not in the pin list)
+
 # Pictures: the placement without supply wires, the grid with M8 and M9 only
 engine-picture: $(ENGINE_DIR)/6_detail_place.png $(ENGINE_DIR)/3_grid.png
 
