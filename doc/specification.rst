@@ -709,6 +709,12 @@ early one gets BUFx12f pads of about 16 ps each, at the tile's node where pin
 and registers are both early. A late one loses its pad or takes its clock
 from one level higher. The same balance runs again on the global routes.
 
+``pclk`` has a tree of its own from a BUFx24 at its port, as in the 1.0 GHz
+engine. The tree builder gets ``pclk``'s net together with the nets behind
+its clock gates, since a net behind a gate is given a tree only when it is
+listed: left out, the APB hold gate drove its 51 registers on one net, at
+70 ps of clock slew at TT against 60 ps.
+
 The table below compares the tree builder's tree with the trunk on the same
 grade tile. Insertion is the mean arrival at the top's registers, and skew is
 taken between register pairs over both levels as for the 1.0 GHz part. The
@@ -1342,7 +1348,14 @@ touched by the patch. ``make GRADE=1100`` builds the grade into
 is copied, and every change to a shared script acts only under a setting that
 the grade alone gives. The grade keeps the 1.0 GHz outlines, pins and their
 order, channels, tile and SRAM places, bumps and grid; ``check-grade-floorplan``
-compares them with the 1.0 GHz layouts.
+compares them with the 1.0 GHz layouts. The engine's pins are placed from
+``flow/engine/pins.txt``, the list of the 1.0 GHz floorplan's pin shapes that
+``make engine-pins`` writes, since the pin placer would spread them by the
+grade's own netlist; the grade's floorplan stops on a port missing from the
+list. The tile is synthesized at 1000 ps, as the 1.0 GHz tile is: that
+netlist fills the kept outline at the 52% target (52.3%), while synthesis at
+909 ps sized cells up on ideal wires to 53.3%, which the layout's repair and
+threshold-voltage stage then size again on placed wires.
 
 The grade's configurations are ``signoff/nfa_tile-1100.toml`` and
 ``signoff/nfa_engine-1100.toml``. Their design descriptions are made by make
@@ -1407,7 +1420,17 @@ reaches 25% of the cells, under the 28% that each level and both levels
 together may have. At the top, clock gates at path ends may be set to SLVT
 too, since a clock gate's enable needs some 90 ps of setup on LVT and about
 15 ps less on SLVT. The stage ends with hold repair at both corners, with
-the faster cells in place. Setup repair removes no buffers in the grade, so
+the faster cells in place.
+
+The routed engine's ECO repeats the swap on its own extraction: the cells
+of every path under 45 ps are set to SLVT after the hold cells are in, up to
+five paths an end and in rounds, since the sign-off read input paths up to
+11 ps shorter in slack than the flow. Hold cells on those paths then take
+their SLVT or else LVT twin where the hold slack through them, shift paths
+included, stays at the ECO's 15 ps hold margin. On ``m_axis_tready`` into the
+match queue's count, whose register is clocked about 55 ps after the input's
+reference register at FF, two such cells are needed for hold and took 74 ps
+of the path at SS as RVT. Setup repair removes no buffers in the grade, so
 that every port keeps its buffer.
 
 Clock tree
