@@ -127,6 +127,11 @@ SLVT / LVT share                 1.1% / 18.1%              1.2% / 18.1%
 Registers' mean insertion, SS    543.6 ps                  543.6 ps
 ===============================  ========================  ========================
 
-G10 is the layout that the release run R8 builds again from a clean clone.
+G8 to G10 placed the engine netlist that GE3 had synthesized against the
+GT2 tile's timing view. Synthesis of the top reads the tile's view, so a
+clean build synthesizes against T8's view instead (8,349 cells and a
+synthesis estimate of -48.5 ps, against 8,347 cells and -126.9 ps), and the
+release run R8 lays out that netlist: its flow ends at +36.5 ps of setup at
+SS and +11.6 ps of hold at FF, against G10's +23.8 and +5.4 ps.
 
 .. _g7-grade-signoff: g7-grade-signoff.rst
