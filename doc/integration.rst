@@ -388,8 +388,8 @@ The 1.1 GHz speed grade
 
 The 1.1 GHz grade (``nfa_engine`` and ``nfa_tile`` closed at 909 ps) is a
 second implementation of release 1.3's function. Its ports, outline, notch
-and bump map are those of the 1.0 GHz part, and so are to be its pin places
-and order, so that it can take the same place in the chip. The module names are the same too, so a
+and bump map are those of the 1.0 GHz part, and so are its pin places and
+order, so that it can take the same place in the chip. The module names are the same too, so a
 chip uses one grade or the other, never both. What differs for an
 integrator is listed below.
 
@@ -404,10 +404,12 @@ the Snaefell-NFA Specification, section 10, and its IR maps per placement
 lie in ``build/handoff-1100/nfa_engine/ir/``. Each SRAM is counted at no less
 than 2.2 mW, its 2.0 mW scaled to the grade's clock.
 
-The grade is not released. Its tile is signed off; its engine's first
-sign-off fails setup by 0.5 ps on one stream input and clock slew on
-``pclk``, and its pins on the west and south edges do not yet keep the
-1.0 GHz places. The views above are therefore not built for hand-off yet.
+Release 1.4 signs off both levels of the grade (release run R8). Its pins
+keep the 1.0 GHz places and order, taken from the 1.0 GHz floorplan's list,
+and ``check-grade-floorplan`` finds the outlines, pins, grid, macro and tap
+places of both levels the same as the 1.0 GHz part's. The grade's tile
+models are compared with flat timing on the grade's engine as in section 11,
+in ``build/handoff-1100/model_timing.rpt``.
 
 -------------------------------
 What was run and what was not
@@ -429,7 +431,11 @@ Run on the release layouts of both levels:
   its ``[frozen]`` table against release 1.2's final layout and equivalence
   against the patched RTL, and the project's flat timing and skew, the
   ``response_rdata`` margin, scan shift, known control outputs after reset
-  and the read window on the patched sources.
+  and the read window on the patched sources;
+* for the 1.1 GHz grade, the sign-off command's whole run of both levels
+  and the own checks above on the grade's layouts, with the grade's
+  908 ps bench clock on every run of both levels' sign-off and the
+  grade's floorplan against the 1.0 GHz part's.
 
 Not run, or run with limits that the chip should know:
 

@@ -1443,25 +1443,31 @@ region, described in section 5.6. The tile's own tree is built as for the
 Timing and power as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's first sign-off runs give the figures below, against release
-1.3's. The tile is signed off. The engine's sign-off fails setup at SS by
-0.5 ps on one stream input and clock slew at TT on ``pclk``, and the flat
-figures are from its exported layout while those failures stand.
+The release run R8 signs off both levels of the grade and gives the figures
+below, against release 1.3's. Flat timing and skew are the project's own
+checks over both levels on the sign-off's extraction.
 
 ==========================================  ====================  =====================  ==========
-Figure                                      Release 1.3 (R7)      Grade                  Run
+Figure                                      Release 1.3 (R7, R8)  Grade                  Run
 ==========================================  ====================  =====================  ==========
-Tile setup at SS, hold at FF                +18.0 / +13.0 ps      +38.5 / +12.1 ps       GT2
-Engine setup at SS, hold at FF              +27.2 / +11.1 ps      -0.5 / +7.1 ps         GE3
-Flat setup at SS, hold at FF                +11.2 / +5.8 ps       -3.7 / +7.1 ps         GE3
-Skew between register pairs, SS             97.9 ps               87.9 ps                GE3
-Skew between register pairs, FF             69.5 ps               58.0 ps                GE3
-Tile power at the virus                     8.42 mW               9.72 mW                GT2
-Engine power at the virus                   94.8 mW               108.4 mW               GE3
-Tile IR drop, VDD / VSS                     0.21% / 0.20%         0.22% / 0.23%          GT2
-Engine IR drop, VSS / VDD                   1.15% / 0.85%         1.22% / 0.93%          GE3
-SLVT share, tile / top / all levels         0% / 0% / 0%          2.8% / 5.1% / 2.9%     GT2, GE3
+Tile setup at SS, hold at FF                +18.0 / +13.0 ps      +24.9 / +8.7 ps        R8
+Engine setup at SS, hold at FF              +27.2 / +11.1 ps      +45.6 / +6.2 ps        R8
+Flat setup at SS, hold at FF                +11.2 / +5.8 ps       +24.9 / +6.5 ps        R8
+Skew between clk register pairs, SS         97.9 ps               86.9 ps                R8
+Skew between clk register pairs, FF         69.5 ps               59.4 ps                R8
+Skew between pclk register pairs, SS        within 100 ps         122.6 ps, a miss       R8
+Tile power at the virus                     8.42 mW               9.97 mW                R8
+Engine power at the virus                   94.8 mW               110.7 mW               R8
+Tile IR drop, VDD / VSS                     0.21% / 0.20%         0.23% / 0.23%          R8
+Engine IR drop, VSS / VDD                   1.15% / 0.85%         1.19% / 0.93%          R8
+IR drop per placement, worst                1.02%                 1.18%                  R8
+SLVT share, tile / top / all levels         0% / 0% / 0%          5.7% / 0.9% / 5.4%     R8
 ==========================================  ====================  =====================  ==========
+
+The ``pclk`` skew comes from the tree builder's handling of a gated branch
+listed with its root (section 5.6); every ``pclk`` path keeps its 10 ns
+budget, so the miss costs no slack, but the 100 ps target holds for every
+clock.
 
 -------
 Targets

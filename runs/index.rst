@@ -53,7 +53,9 @@ flow's final cell area. G8 to G10 and T8 closed the grade's last misses,
 each judged by a timing-only sign-off and recorded in `g8-grade-closure`_:
 G8 the engine with its pins from the 1.0 GHz list and trees behind
 ``pclk``'s gates, on the GT2 tile, T8 the tile synthesized at 1000 ps, G9
-the engine on T8's views and G10 with faster hold cells in its ECO.
+the engine on T8's views and G10 with faster hold cells in its ECO. R8 is the release run of release
+1.4: the 1.0 GHz part from a clean clone of 66357db and the grade
+(grade tile and grade eng.) from one of a2761c3.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -111,6 +113,11 @@ G8      nfa_engine  timing only      efb0848   +26.7     0         +1.9      \- 
 T8      nfa_tile    timing only      4fa06f6   +24.9     0         +8.7      \-     4,443.1    `g8-grade-closure`_
 G9      nfa_engine  timing only      4fa06f6   +0.7      0         +4.4      \-     2,466.4    `g8-grade-closure`_
 G10     nfa_engine  timing only      cadd505   +25.4     0         +4.5      \-     2,466.4    `g8-grade-closure`_
+R8      nfa_tile    sign-off PASS    66357db   +18.0     0         +13.0     0      4,417.1    `release`_
+R8      nfa_engine  sign-off PASS    66357db   +27.2     0         +11.1     0      2,233.3    `release`_
+R8      ECO engine  sign-off PASS    66357db   +27.2     0         +11.1     0      2,233.3    `release`_
+R8      grade tile  sign-off PASS    a2761c3   +24.9     0         +8.7      0      4,443.1    `release`_
+R8      grade eng.  sign-off PASS    a2761c3   +45.6     0         +6.2      0      2,507.6    `release`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst

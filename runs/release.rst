@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   release.rst: release runs R1 to R7
+   release.rst: release runs R1 to R8
    ---------------------------------------------------------------------------
 
 ===========================
-R1 to R7: Release runs
+R1 to R8: Release runs
 ===========================
 
 A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
@@ -386,3 +386,105 @@ README is R7's base engine.
 its three steps in 70 minutes, while R7 used the same machine; on commit
 3025550, which brought the documents to release 1.3, it passed them in 46
 minutes.
+
+8 R8: release 1.4
+=================
+
+R8 signs off all five configurations: the 1.0 GHz tile, engine and ECO
+engine, and the 1.1 GHz grade's tile and engine. It ran in two clean clones
+beside a copy of the locked limits, each into an empty build folder, side
+by side on one machine:
+
+* the 1.0 GHz part from commit 66357db, with
+  ``make -j2 signoff-1000 SIGNOFF_FLAGS=--record`` (4 hours, sharing the
+  machine with the grade's run and its trials), then
+  ``make handoff-views handoff-ir handoff-eco``;
+* the grade from commit a2761c3, with
+  ``make -j2 signoff-1100 SIGNOFF_FLAGS=--record`` (3 hours 12 minutes to
+  the end of the engine's sign-off), then the grade's own checks with
+  ``make -k GRADE=1100 own-checks-grade`` and ``make GRADE=1100 handoff``.
+
+The commits from 66357db to a2761c3 change only the grade's settings,
+scripts that act under them, the make rule of the patched copy's sources
+and documents. A third clean clone of a2761c3 built the 1.0 GHz tile,
+engine and ECO engine again (``make -j2 all engine-eco``): their synthesized
+netlists, final DEF and netlists, the ECO's DEF and netlist and the tile's
+views are byte for byte those of the 66357db run, and their GDS, compared
+record by record with the time stamps masked, are the same. The 66357db
+run's layouts in turn are byte for byte those from which R7's figures were
+rebuilt (record GT1 to GE3, section 4), so the 1.0 GHz part is release 1.3's.
+
+.. code-block:: text
+
+   SIGNOFF PASS nfa_tile: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine: 29 passed; not applicable: frozen, antenna,
+         rebuilt, faults, record
+   SIGNOFF PASS nfa_engine-halt_seen: 30 passed; not applicable: antenna,
+         rebuilt, faults, record
+   SIGNOFF PASS nfa_tile-1100: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine-1100: 29 passed; not applicable: frozen,
+         antenna, rebuilt, faults, record
+
+Every figure of the 1.0 GHz part and of its own checks equals R7's, bench
+run times aside (tile 90.9 s, engine 112.6 s, ECO engine 129.7 s), and its
+rows in ``runs/signoff.csv`` are unchanged. The grade's rows are R8's.
+
+The grade's engine was synthesized against the R8 tile's timing view and
+is a new layout, not G10's (record G8 to G10). The grade against release
+1.3:
+
+=========================================  =====================  =====================
+Figure                                     1.0 GHz part, R8 (R7)  1.1 GHz grade, R8
+=========================================  =====================  =====================
+Tile setup at SS, hold at FF               +18.0 / +13.0 ps       +24.9 / +8.7 ps
+Engine setup at SS, hold at FF             +27.2 / +11.1 ps       +45.6 / +6.2 ps
+Engine setup at TT and FF                  +142.1 / +189.7 ps     +120.7 / +161.1 ps
+Flat setup at SS, hold at FF               +11.2 / +5.8 ps        +24.9 / +6.5 ps
+Skew of clk register pairs, SS             97.9 / 89.9 ps         86.9 / 86.1 ps
+(setup / hold)
+Skew of clk register pairs, FF             69.5 / 57.9 ps         59.4 / 57.8 ps
+Skew of pclk register pairs, SS            within 100 ps          122.6 / 124.5 ps
+Top registers' mean insertion, SS          489 ps (flow)          555.2 ps (sign-off)
+Tile mean insertion, SS                    175.0 ps               170.4 ps
+SLVT share, tile / top / all levels        0% / 0% / 0%           5.7% / 0.9% / 5.4%
+LVT share, tile / top                      5.2% / 17.0%           10.8% / 20.2%
+Tile IR drop, VDD / VSS                    0.21% / 0.20%          0.23% / 0.23%
+Engine IR drop, VSS / VDD                  1.15% / 0.85%          1.19% / 0.93%
+IR drop per placement, worst               1.02% (tile 6, VSS)    1.18% (tile 6, VSS,
+                                                                  8.27 mV)
+SRAM power as counted                      2.82 to 2.85 mW        3.09 mW each
+Power at the virus, tile / engine          8.42 / 94.8 mW         9.97 / 110.7 mW
+Tile cells, cell area                      29,207, 4,417.1 um2    29,562, 4,443.1 um2
+Top cells, cell area                       13,189, 2,233.3 um2    15,776, 2,507.6 um2
+Tile utilization as synthesized            52.3%                  52.3%
+Mutants, tile / engine                     100% / 96.7%           100% / 96.7%
+Coverage, engine lines / branches          99.1% / 99.1%          99.1% / 99.1%
+Levels                                     tile's report PASS     nfa_tile-1100's PASS
+=========================================  =====================  =====================
+
+The grade's own checks (``build/own-1100``) passed but for two:
+
+* ``check-flat-timing`` fails on ``pclk``: the skew between its register
+  pairs at SS is 122.6 ps for setup and 124.5 ps for hold against 100 ps
+  (69.2 and 70.9 ps at FF). The earliest register is ``u_apb.state[1]``
+  at 86.2 ps, the latest ``u_apb.request_addr[5]``, behind the APB hold
+  gate, at 204.3 ps. Commit 0876fb7 gave the tree builder ``pclk``'s net and
+  the gated net in one list, and the builder does not balance a gated
+  branch against a free one. Every ``clk`` figure of the check passes:
+  setup +24.9 ps at SS, hold +6.5 ps at FF, skew 86.9 ps at SS.
+* ``check-grade-floorplan`` finds one of the engine's 195 spare cells on
+  another cell: ``spare_halt_0_flop1`` is SDFHx2 in the grade and SDFHx1 in
+  the 1.0 GHz engine. The repair at placement sized it up; the flop drives
+  the top's scan chain on to a spine register of tile 3. Outlines, all 278
+  and 177 pins, supply wires, every macro and tap place and the other
+  spare cells are the same.
+
+Scan shift passed on all chains of both levels, the control outputs were
+known after reset, every run of both levels' sign-off ran at the 908 ps
+bench clock (194 of 194 runs of the tile, 183 of 183 of the engine), the
+SRAMs were counted at 3.09 mW each, the IR map of every placement is within
+2.4% (worst 1.18%), the tile's synthesized cells fill 52.3% of the kept
+core, the channels are 9.98 um and M8 and M9 carry supply only.
+

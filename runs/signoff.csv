@@ -23,20 +23,20 @@ nfa_engine-1100,bench_cycles,9929
 nfa_engine-1100,bench_match_latency_cycles,10
 nfa_engine-1100,bench_virus_end_ns,22470.7
 nfa_engine-1100,bench_virus_start_ns,4320.7
-nfa_engine-1100,cell_area_um2,2424.62
+nfa_engine-1100,cell_area_um2,2507.6
 nfa_engine-1100,core_area_um2,267557
 nfa_engine-1100,die_area_um2,267557
 nfa_engine-1100,excepted_endpoints,420
 nfa_engine-1100,exceptions,24
-nfa_engine-1100,hold_slack_ns,0.007078
+nfa_engine-1100,hold_slack_ns,0.006206
 nfa_engine-1100,max_delays_ns,1.909
 nfa_engine-1100,multicycles,3
 nfa_engine-1100,period_ns,0.909
-nfa_engine-1100,power_mw,108.433
-nfa_engine-1100,setup_slack_ns,-0.000525
-nfa_engine-1100,synth_cells,8331
+nfa_engine-1100,power_mw,110.664
+nfa_engine-1100,setup_slack_ns,0.045611
+nfa_engine-1100,synth_cells,8333
 nfa_engine-1100,timed_endpoints,16552
-nfa_engine-1100,wire_length_um,454096
+nfa_engine-1100,wire_length_um,460279
 nfa_engine-halt_seen,bench_bytes_per_cycle,1
 nfa_engine-halt_seen,bench_cycles,24782
 nfa_engine-halt_seen,bench_match_latency_cycles,10
@@ -78,15 +78,15 @@ nfa_tile-1100,bench_cycles,9929
 nfa_tile-1100,bench_match_latency_cycles,10
 nfa_tile-1100,bench_virus_end_ns,22470.7
 nfa_tile-1100,bench_virus_start_ns,4320.7
-nfa_tile-1100,cell_area_um2,4522.95
+nfa_tile-1100,cell_area_um2,4443.14
 nfa_tile-1100,core_area_um2,7603.06
 nfa_tile-1100,die_area_um2,8009.9
 nfa_tile-1100,excepted_endpoints,0
 nfa_tile-1100,exceptions,2
-nfa_tile-1100,hold_slack_ns,0.01211
+nfa_tile-1100,hold_slack_ns,0.008674
 nfa_tile-1100,period_ns,0.909
-nfa_tile-1100,power_mw,9.71781
-nfa_tile-1100,setup_slack_ns,0.03846
-nfa_tile-1100,synth_cells,26816
+nfa_tile-1100,power_mw,9.96512
+nfa_tile-1100,setup_slack_ns,0.024893
+nfa_tile-1100,synth_cells,25990
 nfa_tile-1100,timed_endpoints,18934
-nfa_tile-1100,wire_length_um,243901
+nfa_tile-1100,wire_length_um,247472
