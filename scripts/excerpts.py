@@ -71,6 +71,7 @@ def signoff_excerpt(folder, level, extra=()):
         for item in check.get("items", []):
             if wanted is None or item.get("name") in wanted:
                 text = re.sub(r"; see /\S+", "", item.get("text", ""))
+                text = text.replace(str(Path(folder).resolve().parent.parent) + "/", "build/")
                 text = re.sub(r"/\S*/(build/signoff/)", r"\1", text)
                 lines.append(f"{name} {item.get('name')}: {text}")
     return lines
@@ -107,7 +108,7 @@ def read_window_lines(folder):
 
 def own_checks_excerpt(build):
     build = Path(build)
-    lines = flat_lines(build / "flat", r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew|clk arrival)")
+    lines = flat_lines(build / "flat", r"^flat: \w+ \w+ (setup WNS|setup margin|p?clk (setup|hold) skew|clk arrival|misses)")
     paths = need(build / "flat" / "func-SS.paths").read_text()
     start = paths.find("Chain hop from g_tile[3]")
     end = paths.find("Chain hop from g_tile[4]")
@@ -125,7 +126,7 @@ def own_checks_excerpt(build):
 
 def grade_checks_excerpt(folder):
     folder = Path(folder)
-    lines = flat_lines(folder / "flat", r"^flat: \w+ \w+ (setup WNS|setup margin|clk (setup|hold) skew|clk arrival)")
+    lines = flat_lines(folder / "flat", r"^flat: \w+ \w+ (setup WNS|setup margin|p?clk (setup|hold) skew|clk arrival|misses)")
     lines += [""] + need(folder / "targets" / "targets.txt").read_text().rstrip().splitlines() + [""]
     lines += pick(need(folder / "ir" / "check.log").read_text().splitlines(), r"^(PASS|FAIL|NOTE)  ", "IR map lines") + [""]
     for level in ["tile", "engine"]:
