@@ -245,19 +245,27 @@ foreach nets [list $gated_nets $tap_nets] {
 }
 
 # pclk gets its own tree from a root buffer at the port, as in the 1.0 GHz
-# engine. The nets behind its clock gates are listed too, or they get no
-# tree, and the APB hold gate drives its 51 registers on one net.
-set pclk_net [[$block findBTerm pclk] getNet]
-set pclk_nets [list [$pclk_net getName]]
+# engine. The nets behind its clock gates get their trees first, or none at
+# all, and the APB hold gate drives its 51 registers on one net; pclk's own
+# tree is then balanced against the delay behind the gates, as for clk.
+set pclk_net   [[$block findBTerm pclk] getNet]
+set pclk_gated {}
 foreach iterm [$pclk_net getITerms] {
     set gated [[$iterm getInst] findITerm GCLK]
     if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-        lappend pclk_nets [[$gated getNet] getName]
+        lappend pclk_gated [[$gated getNet] getName]
     }
 }
-puts "clock: pclk nets [llength $pclk_nets]: $pclk_nets"
+puts "clock: pclk gated nets [llength $pclk_gated]: $pclk_gated"
+if {[llength $pclk_gated] > 0} {
+    clock_tree_synthesis \
+        -clk_nets             $pclk_gated \
+        -buf_list             $::env(ENGINE_CLOCK_BUFFERS) \
+        -sink_clustering_size $::env(ENGINE_CLOCK_CLUSTER_SIZE) \
+        -max_skew             $::env(ENGINE_CLOCK_MAX_SKEW)
+}
 clock_tree_synthesis \
-    -clk_nets             $pclk_nets \
+    -clk_nets             [list [$pclk_net getName]] \
     -root_buf             $::env(ENGINE_CLOCK_ROOT_BUFFER) \
     -buf_list             $::env(ENGINE_CLOCK_BUFFERS) \
     -sink_clustering_size $::env(ENGINE_CLOCK_CLUSTER_SIZE) \
