@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   g8-grade-closure.rst: closing the grade's last misses
+   g8-grade-closure.rst: closing the grade's last misses, G8 to G11
    ---------------------------------------------------------------------------
 
 =====================================================
-G8 to G10, T8: Closing the grade's last misses
+G8 to G11, T8: Closing the grade's last misses
 =====================================================
 
 GE3 and GE4 (`g7-grade-signoff`_) left four misses of the grade: setup at SS
@@ -133,5 +133,40 @@ clean build synthesizes against T8's view instead (8,349 cells and a
 synthesis estimate of -48.5 ps, against 8,347 cells and -126.9 ps), and the
 release run R8 lays out that netlist: its flow ends at +36.5 ps of setup at
 SS and +11.6 ps of hold at FF, against G10's +23.8 and +5.4 ps.
+
+5 pclk skew
+===========
+
+The own checks of the release run R8 found the skew between ``pclk``
+register pairs at SS at 122.6 ps for setup and 124.5 ps for hold, against
+100 ps (release record, R8). Commit 0876fb7 had handed the tree builder
+``pclk``'s net and the APB hold gate's net in one list, and the builder does
+not balance a gated branch against a free one: the registers behind the gate
+arrived up to 204.3 ps, the others from 86.2 ps. G11 (the grade engine of
+R8 from its detailed placement on, with commit a2761c3's settings and the
+change of commit c905a40) builds the gated nets' trees
+first and then ``pclk``'s own tree from its root buffer, which the builder
+balances against the delay behind the gate, as for ``clk``.
+
+===============================  ========================  ========================
+Figure                           R8                        G11
+===============================  ========================  ========================
+pclk pair skew SS, setup / hold  122.6 / 124.5 ps          14.8 / 16.7 ps
+pclk pair skew FF, setup / hold  69.2 / 70.9 ps            11.0 / 12.1 ps
+clk pair skew SS, setup / hold   86.9 / 86.1 ps            86.0 / 86.1 ps
+Flat setup SS / hold FF          +24.9 / +6.5 ps           +20.3 / +2.9 ps
+Sign-off setup SS / hold FF      +45.6 / +6.2 ps           +27.6 / +2.8 ps
+Flow's final setup SS / hold FF  +36.5 / +11.6 ps          +43.2 / -2.4 ps
+Top cells, area                  15,776, 2,507.6 um2       15,778, 2,489.5 um2
+===============================  ========================  ========================
+
+Flat timing and skew ran on G11's sign-off extraction (``make GRADE=1100
+check-flat-timing``, which passed). G11's whole sign-off with ``--record``
+passed every check that had ended when this record was written (lock to
+ir, among them slack, clocks, power, IR and LVS); its DRC, mutants and the
+rest had not ended, and G11 is no release run. Its flow reads hold -2.4 ps
+at FF on its own extraction, which the routed ECO's hold repair left,
+while the sign-off reads +2.8 ps, so the grade's hold margin at FF is thin.
+The spare flop ``spare_halt_0_flop1`` is still SDFHx2.
 
 .. _g7-grade-signoff: g7-grade-signoff.rst

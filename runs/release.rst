@@ -445,7 +445,7 @@ Flat setup at SS, hold at FF               +11.2 / +5.8 ps        +24.9 / +6.5 p
 Skew of clk register pairs, SS             97.9 / 89.9 ps         86.9 / 86.1 ps
 (setup / hold)
 Skew of clk register pairs, FF             69.5 / 57.9 ps         59.4 / 57.8 ps
-Skew of pclk register pairs, SS            within 100 ps          122.6 / 124.5 ps
+Skew of pclk register pairs, SS            13.3 / 11.4 ps         122.6 / 124.5 ps
 Top registers' mean insertion, SS          489 ps (flow)          555.2 ps (sign-off)
 Tile mean insertion, SS                    175.0 ps               170.4 ps
 SLVT share, tile / top / all levels        0% / 0% / 0%           5.7% / 0.9% / 5.4%

@@ -11,24 +11,31 @@ the match merge and queue, APB configuration and memory BIST.
 
 ![Engine layout](doc/images/nfa_engine.png)
 
-The picture is the base engine of release run R7 (`make readme-picture`);
-the ECO engine differs from it in 14 signal nets.
+The picture is the base engine of release run R7 (`make readme-picture`),
+whose layout R8 builds again byte for byte; the ECO engine differs from it
+in 14 signal nets.
 
-**Release 1.3 is the design and flow of commit 32d16bb.** It is release
-1.2's routed engine with one metal-only ECO, which adds `STATUS.HALT_SEEN`
-from spare cells (`flow/engine/eco_halt_seen.tcl`, the patch
-`eco/halt_seen.patch` and the sign-off configuration
-`nfa_engine-halt_seen`). In its release run R7, a `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of that commit, the tile, the
-engine and the ECO engine each give SIGNOFF PASS, and every project check
-passes on their layouts; `make handoff` then built every hand-off view of
-all three. The tile's and the base engine's layouts, netlists and GDS (but
-for the GDS's time stamps) are byte for byte those of release 1.2 in R6.
-Against release 1.2 the ECO changes the engine's masks M1 to M6 and V1 to
-V5 only. Commits 60a8a3a and 3fd1c8b after it state the engine's clock
-tree driver look-up and two-corner settings once; the engine built again
-with them from synthesis on, and the ECO after it, gave the synthesized
-netlist, the final layout and the ECO layout byte for byte as before.
+**Release 1.4 adds a 1.1 GHz speed grade and is the design and flow of
+commit a2761c3.** `make GRADE=1100` builds a second implementation of
+release 1.3's function closed at 909 ps (`flow/grade-1100.mk`,
+configurations `nfa_tile-1100` and `nfa_engine-1100`), beside the 1.0 GHz
+part, which stays as released. In its release run R8 all five
+configurations (tile, engine and ECO engine at 1.0 GHz, tile and engine of
+the grade) give SIGNOFF PASS with recorded figures: the 1.0 GHz part from a
+clean clone of commit 66357db and the grade from a clean clone of commit
+a2761c3, whose changes in between act only under the grade's settings. The
+1.0 GHz part's layouts, netlists and GDS (but for the GDS's time stamps)
+are byte for byte release 1.3's, rebuilt at both commits. Every own check
+of the 1.0 GHz part passes; two of the grade's fail (section below).
+Commit c905a40 after it changes the grade engine's `pclk` tree to cure one
+of them (run G11), without a whole sign-off yet; the other commits after it
+hold documents, records and the excerpt script.
+
+**Release 1.3** (commit 32d16bb, release run R7) is release 1.2's routed
+engine with one metal-only ECO, which adds `STATUS.HALT_SEEN` from spare
+cells (`flow/engine/eco_halt_seen.tcl`, the patch `eco/halt_seen.patch` and
+the sign-off configuration `nfa_engine-halt_seen`). Against release 1.2 the
+ECO changes the engine's masks M1 to M6 and V1 to V5 only.
 
 **Release 1.2** (commit 3b4a65c, release run R6) keeps the RTL of release
 1.1 (frozen at commit 645323c) and adds islands of spare cells to both
@@ -36,19 +43,11 @@ levels for fixes in metal only, a two-cycle setup on the class and tile
 read-back into `response_rdata` with a monitor that checks it, and a step
 that evens out the engine's clock tree after it is built.
 
-**Release 1.4, a 1.1 GHz speed grade, is open.** `make GRADE=1100`
-builds a second implementation of release 1.3's function closed at 909 ps
-(`flow/grade-1100.mk`, configurations `nfa_tile-1100` and
-`nfa_engine-1100`), beside the 1.0 GHz part, which stays as released: a
-rebuild at commit c0f1741 gave the tile's, the engine's and the ECO
-engine's final layouts, netlists and GDS (but for time stamps) byte for
-byte as in R7. The grade's tile gives SIGNOFF PASS (run GT2); its engine
-does not yet (run GE3, section below).
-
 ## Targets and results
 
 Every figure below comes from the release run R7 of release 1.3 unless its
-run says otherwise; [runs/index.rst](runs/index.rst) describes each run, and
+run says otherwise; R8 gave every one of them again, bench run times aside.
+[runs/index.rst](runs/index.rst) describes each run, and
 [runs/release.rst](runs/release.rst) the release runs. In R7 the tile and
 the base engine give the same figures as in R6, bench run times aside.
 Where the ECO engine's figure differs from the base engine's, it is given
@@ -92,31 +91,34 @@ sign-off of all three.
 ## 1.1 GHz speed grade
 
 The grade's targets are those of the 1.0 GHz part at a 909 ps clock. Its
-figures come from the runs of [runs/g7-grade-signoff.rst](runs/g7-grade-signoff.rst):
-the tile's sign-off GT2 on the layout of commit 76b7634, and the engine's
-sign-off GE3 on the layout of commit c0f1741, with the own checks run on
-GE3's exported layouts (`make -k GRADE=1100 own-checks-grade`).
+figures come from the release run R8 of commit a2761c3 (both levels'
+sign-off with `--record`, and the own checks `make -k GRADE=1100
+own-checks-grade` on their layouts); the 1.0 GHz column is R8's of commit
+66357db, equal to R7's.
 
-| Target | Limit | 1.0 GHz part (R7) | 1.1 GHz grade | Run |
-|---|---|---|---|---|
-| Core clock at SS, tile | slack 0 or more | +18.0 ps at 1.0 ns | +38.5 ps at 909 ps | GT2 |
-| Core clock at SS, engine | slack 0 or more | +27.2 ps | -0.5 ps, 1 endpoint (`s_axis_tvalid` to the converter) | GE3 |
-| Hold at FF, tile / engine | slack 0 or more | +13.0 / +11.1 ps | +12.1 / +7.1 ps | GT2, GE3 |
-| Flat timing over both levels | slack 0 or more | +11.2 ps SS, +5.8 ps hold FF | -3.7 ps SS, +7.1 ps hold FF | GE3, own checks |
-| Skew between register pairs | 100 ps (grade aim 85 ps at SS) | 97.9 ps SS, 69.5 ps FF | 87.9 ps setup, 84.5 ps hold at SS; 58.0 / 57.9 ps at FF | GE3, own checks |
-| Top registers' clock insertion, SS | none | 489 ps, about 17 cells | 536 ps, 14 to 20 cells (trunk) | GE3 layout |
-| Clock slew at TT | 60 ps | met | 69.5 ps at 46 `pclk` register pins | GE3 |
-| SLVT share, tile / engine / all levels | 28% | 0% | 2.8% / 5.1% / 2.9% | GE3, own checks |
-| Tile IR drop, own share | 0.8% | VDD 0.21%, VSS 0.20% | VDD 0.22% (1.57 mV), VSS 0.23% (1.64 mV) | GT2 |
-| Engine IR drop, own share | 1.6% | VSS 1.15%, VDD 0.85% | VSS 1.22% (8.51 mV), VDD 0.93% (6.50 mV) | GE3 |
-| SRAM power as counted | 2.2 mW in the grade | 2.82 to 2.85 mW | 3.09 mW each | GE3, own checks |
-| Power at the virus (TT) | none | 8.42 mW a tile, 94.8 mW the engine | 9.72 mW a tile, 108.4 mW the engine, at 908 ps | GT2, GE3 |
-| Mutants caught, coverage of the engine | 70%, 90% | 96.7% and 95%, 99.1% | 96.7% and 95%, 99.1% | GE3 |
-| Bench clock of every run | 908 ps | \- | 205 of 205 runs of GT2 and 183 of 183 of GE3 at 0.908 ns | GE3, own checks |
-| Scan shift, control outputs after reset | every chain, no X | 20 chains, 367 samples | 20 chains, 367 samples | GE3, own checks |
-| Tile utilization as synthesized | 51 to 53% | 52.3% | 53.3% in the kept outline | GE3, own checks |
-| Outlines, pins, grid, macro places as in 1.0 GHz | the same | \- | the same but 168 of the engine's 278 pins | GE3, own checks |
-| Tile cells | none | 29,207 | 30,496 | GT2 |
+| Target | Limit | 1.0 GHz part (R8, R7) | 1.1 GHz grade (R8) |
+|---|---|---|---|
+| Core clock at SS, tile | slack 0 or more (grade tile: 15 ps for flat timing) | +18.0 ps at 1.0 ns | +24.9 ps at 909 ps |
+| Core clock at SS, engine | slack 0 or more | +27.2 ps | +45.6 ps (`m_axis_tready` to the queue's count) |
+| Hold at FF, tile / engine | slack 0 or more | +13.0 / +11.1 ps | +8.7 / +6.2 ps |
+| Flat timing over both levels | slack 0 or more | +11.2 ps SS, +5.8 ps hold FF | +24.9 ps SS, +6.5 ps hold FF |
+| Skew between `clk` register pairs | 100 ps (grade aim 85 ps at SS) | 97.9 ps SS, 69.5 ps FF | 86.9 ps setup, 86.1 ps hold at SS; 59.4 / 57.8 ps at FF |
+| Skew between `pclk` register pairs | 100 ps | 13.3 ps SS, 7.1 ps FF | **122.6 ps setup, 124.5 ps hold at SS** (69.2 / 70.9 ps at FF) |
+| Top registers' clock insertion, SS | none | 489 ps (flow) | 555.2 ps (sign-off) |
+| Clock slew at TT | 60 ps | met | 35.9 ps |
+| SLVT share, tile / engine / all levels | 28% | 0% | 5.7% / 0.9% / 5.4% (LVT 10.8% / 20.2%) |
+| Tile IR drop, own share | 0.8% | VDD 0.21%, VSS 0.20% | VDD 0.23% (1.62 mV), VSS 0.23% (1.59 mV) |
+| Engine IR drop, own share | 1.6% | VSS 1.15%, VDD 0.85% | VSS 1.19% (8.30 mV), VDD 0.93% (6.53 mV) |
+| IR drop per placement | 2.4% | 1.02% (tile 6, VSS) | 1.18% (tile 6, VSS, 8.27 mV) |
+| SRAM power as counted | 2.2 mW in the grade | 2.82 to 2.85 mW | 3.09 mW each |
+| Power at the virus (TT) | none | 8.42 mW a tile, 94.8 mW the engine | 9.97 mW a tile, 110.7 mW the engine, at 908 ps |
+| Mutants caught, coverage of the engine | 70%, 90% | 96.7% and 95%, 99.1% | 96.7% and 95%, 99.1% |
+| Bench clock of every run | 908 ps | \- | 194 of 194 runs of the tile and 183 of 183 of the engine at 0.908 ns |
+| Scan shift, control outputs after reset | every chain, no X | 20 chains, 367 samples | 4 and 20 chains, 367 samples |
+| Tile utilization as synthesized | 52% (band 51 to 53%) | 52.3% | 52.3% in the kept outline (synthesized at 1000 ps) |
+| Outlines, pins, grid, macro places, spares as in 1.0 GHz | the same | \- | the same but **one spare flop's size** (`spare_halt_0_flop1` SDFHx2 for SDFHx1) |
+| Tile / top cells | none | 29,207 / 13,189 | 29,562 / 15,776 |
+| Tile models against flat timing | 10 ps | 2.0 ps | 0.5 ps at most on paths across the tile boundary (`make handoff`) |
 
 The mutants drawn by the sign-off command are caught as below. The
 survivors of the engine and the reason why no test catches each are written
@@ -129,6 +131,52 @@ in [signoff/nfa_engine.toml](signoff/nfa_engine.toml).
 | `nfa_engine-halt_seen`, patched copy | 29 of 30 (96.7%) | 19 of 20 (95%) | the base engine's 5 and 103 |
 
 ## Status
+
+Closed in release 1.4, the 1.1 GHz grade:
+
+- Both levels of the grade with SIGNOFF PASS in R8, recorded in
+  [runs/signoff.csv](runs/signoff.csv); the grade engine's `levels` check
+  reads `nfa_tile-1100`'s report and its timing, GDS merge and power the
+  grade tile's views.
+- `make GRADE=1100` with the grade's settings in one fragment, design
+  descriptions with `clk` at 0.909 ns and the bench's 908 ps clock on every
+  run and in the power workload, constraints that take `clk`'s period from
+  the mode, and `make signoff`, `make ci` and `make handoff` extended to the
+  grade.
+- The 1.0 GHz part as released: R8 rebuilt and signed it off again, byte
+  for byte release 1.3's at commits 66357db and a2761c3.
+- Closure at 909 ps: a threshold-voltage stage by slack with hold repair
+  after it; buffers at every SRAM read pin; the tile synthesized at 1000 ps
+  to keep the 52% target in the kept outline; an engine clock trunk with a
+  register tree per tile region (clk pair skew 86.9 ps at SS, 97.9 ps in
+  R7); the engine's pins placed from the 1.0 GHz floorplan's list; and a
+  routed ECO that sets near-critical cells, hold cells among them, to
+  faster twins (records G0 to G10, T8).
+- Own checks of the grade, each seen to fail on a case in `tests/cases/`:
+  `check-bench-clock`, `check-grade-floorplan`, and `check-pin-list-fails`
+  for the floorplan's pin list.
+
+Open in release 1.4, the 1.1 GHz grade (the first two also in
+[signoff/pending](signoff/pending), the others weaknesses with no failing
+check):
+
+- `grade-pclk-skew`: flat timing finds 122.6 ps of skew between `pclk`
+  register pairs at SS against 100 ps (R8): the tree builder was given
+  `pclk` and the APB hold gate's net in one list and left the gated branch
+  unbalanced (86.2 to 204.3 ps). Commit c905a40 builds the gated
+  trees first and `pclk`'s own after, balanced against them; its layout G11
+  reads 14.8 ps at SS (flat setup +20.3 ps, hold +2.9 ps at FF) and passed
+  every sign-off check that had ended by the release, but has no whole
+  sign-off yet, so the release layout keeps R8's miss.
+- `grade-spare-cell`: the placement repair sized the spare flop
+  `spare_halt_0_flop1` up from SDFHx1 to SDFHx2, so the grade's spare
+  islands differ from the 1.0 GHz engine's in one of 195 cells.
+- Clock insertion at SS is not lower than release 1.3's (555.2 ps in R8's
+  sign-off against 489 ps in R7's flow): every register waits for tile 7's
+  pin plus the tile's own 154 ps. The `clk` pair skew at SS, 86.9 ps, is
+  under 100 ps but 1.9 ps over the grade's aim of 85 ps.
+- Hold at FF is +6.2 ps in the grade's engine and +6.5 ps flat, against
+  +11.1 and +5.8 ps in the 1.0 GHz part: met, with little margin.
 
 Closed in release 1.3:
 
@@ -193,46 +241,6 @@ Closed in release 1.2 and signed off again in R7:
   port keep-out window, the M5 strap width and spacing and the spine pair's
   step are each stated once.
 
-Done towards release 1.4, the 1.1 GHz grade:
-
-- `make GRADE=1100` with the grade's settings in one fragment, the grade's
-  configurations and design descriptions, constraints that take clk's
-  period from the mode, and `make signoff` and `make ci` extended to the
-  grade; the 1.0 GHz part rebuilt byte for byte as in R7 (record GT1 to
-  GE3, section 4).
-- The grade's tile, with SIGNOFF PASS (GT2) at the 1.0 GHz outline.
-- A threshold-voltage stage by slack with hold repair after it, buffers
-  at every SRAM read pin, and an engine clock trunk with which the skew
-  between register pairs at SS is 87.9 ps (97.9 ps in R7, 119.7 ps with
-  the old tree on the grade at global routing; records G0, K3, GT1 to
-  GE3).
-- Own checks of the grade: `check-bench-clock` and `check-grade-floorplan`,
-  each seen to fail on its case in `tests/cases/`.
-
-Open in release 1.4, the 1.1 GHz grade, each also in
-[signoff/pending](signoff/pending):
-
-- The grade's engine sign-off GE3 fails two checks: setup at SS by 0.5 ps
-  on `s_axis_tvalid` to the converter, which the flow's extraction read
-  above the routed ECO's 30 ps margin, and clock slew at TT on `pclk`,
-  69.5 ps at 46 register pins, since `pclk` was built among the region trees
-  without a root buffer. Commit 4674a5a widens the margin to 45 ps and gives
-  `pclk` its own tree; its timing-only sign-off GE4 still reads -0.4 ps on
-  the same path and 70.3 ps of `pclk` slew, so both causes are still to be
-  found (the trunk's lowest clock layer, M6, which the `pclk` leaves share,
-  is the first suspect).
-- Own checks on GE3: flat setup at SS misses by 3.7 ps (the same stream
-  inputs); the engine's pin placer put 168 of its 278 pins elsewhere than
-  in the 1.0 GHz engine, since it spreads them by the netlist, so the
-  grade's engine must take its pin places from the 1.0 GHz floorplan; the
-  kept tile outline holds the grade's synthesized cells at 53.3% of the
-  core, over the 51 to 53% band; the IR maps per placement did not run.
-- The grade's hand-off views (`make handoff`), the comparison of its tile
-  models with flat timing, and the release run of all five configurations
-  have not run.
-- Clock insertion at SS is not lower than release 1.3's: every register
-  waits for tile 7's pin plus the tile's own 154 ps.
-
 Open, each in [signoff/pending](signoff/pending) or below:
 
 - The testbench's eleven runs take 38.9 to 140 s together in the sign-off's
@@ -281,8 +289,9 @@ both levels and of the ECO engine and the project's own checks
 hand-off views in `build/handoff/` from the signed-off layouts.
 `make GRADE=1100` builds the 1.1 GHz grade into `build/nfa_tile-1100/` and
 `build/nfa_engine-1100/`, `make signoff` signs it off beside the 1.0 GHz
-part, and `make ci` also runs the grade's testbench runs and checks their
-clock.
+part and runs its own checks (`make GRADE=1100 own-checks-grade`),
+`make handoff` also builds its views in `build/handoff-1100/`, and
+`make ci` also runs the grade's testbench runs and checks their clock.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, OpenROAD, KLayout with its Python module,
