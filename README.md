@@ -244,10 +244,10 @@ Closed in release 1.2 and signed off again in R7:
 Open, each in [signoff/pending](signoff/pending) or below:
 
 - The testbench's eleven runs take 38.9 to 140 s together in the sign-off's
-  simulator, depending on machine load, against the 40 s aim: 123.8 s in
-  the tile's, 139.9 s in the engine's and 114.9 s in the ECO engine's
-  sign-off of R7, which shared the machine with a CI run
-  (`bench-run-time`). About a third of the
+  simulator, depending on machine load, against the 40 s aim: 90.9 s in
+  the tile's, 112.6 s in the engine's and 129.7 s in the ECO engine's
+  sign-off of R8, and 123.7 s and 132.6 s in the grade's, all sharing one
+  machine (`bench-run-time`). About a third of the
   cycles are configuration, at about 17.8 clock cycles a word in the frozen
   RTL's request handshake.
 - Weaknesses, none of them a failing check: the skew between register pairs
