@@ -716,8 +716,8 @@ clock slew at TT against 60 ps. Listed with ``pclk``'s own net in one call
 (release run R8), the gated branch was not balanced and the skew between
 ``pclk`` register pairs reached 122.6 ps at SS. The gated nets therefore get
 their trees first, and ``pclk``'s tree is built after them and balanced
-against the delay behind the gate (14.8 ps in run G11, not yet signed off
-whole).
+against the delay behind the gate (14.8 ps in run G11, signed off outside
+a release run).
 
 The table below compares the tree builder's tree with the trunk on the same
 grade tile. Insertion is the mean arrival at the top's registers, and skew is

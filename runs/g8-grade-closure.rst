@@ -161,10 +161,12 @@ Top cells, area                  15,776, 2,507.6 um2       15,778, 2,489.5 um2
 ===============================  ========================  ========================
 
 Flat timing and skew ran on G11's sign-off extraction (``make GRADE=1100
-check-flat-timing``, which passed). G11's whole sign-off with ``--record``
-passed every check that had ended when this record was written (lock to
-ir, among them slack, clocks, power, IR and LVS); its DRC, mutants and the
-rest had not ended, and G11 is no release run. Its flow reads hold -2.4 ps
+check-flat-timing``, which passed). G11's whole sign-off (``signoff run
+signoff/nfa_engine-1100.toml --record`` in its own build folder) gives
+SIGNOFF PASS, 29 passed: power 110.6 mW at the virus, IR VSS 1.18%
+(8.29 mV) and VDD 0.93%, mutants 96.7% and 95%, clock slew 35.9 ps. G11
+is no release run: its figures are not in ``runs/signoff.csv``, which keeps
+R8's, and of its own checks only flat timing ran. Its flow reads hold -2.4 ps
 at FF on its own extraction, which the routed ECO's hold repair left,
 while the sign-off reads +2.8 ps, so the grade's hold margin at FF is thin.
 The spare flop ``spare_halt_0_flop1`` is still SDFHx2.

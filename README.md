@@ -28,7 +28,7 @@ a2761c3, whose changes in between act only under the grade's settings. The
 are byte for byte release 1.3's, rebuilt at both commits. Every own check
 of the 1.0 GHz part passes; two of the grade's fail (section below).
 Commit c905a40 after it changes the grade engine's `pclk` tree to cure one
-of them (run G11), without a whole sign-off yet; the other commits after it
+of them (run G11, SIGNOFF PASS outside a release run); the other commits after it
 hold documents, records and the excerpt script.
 
 **Release 1.3** (commit 32d16bb, release run R7) is release 1.2's routed
@@ -165,9 +165,9 @@ check):
   `pclk` and the APB hold gate's net in one list and left the gated branch
   unbalanced (86.2 to 204.3 ps). Commit c905a40 builds the gated
   trees first and `pclk`'s own after, balanced against them; its layout G11
-  reads 14.8 ps at SS (flat setup +20.3 ps, hold +2.9 ps at FF) and passed
-  every sign-off check that had ended by the release, but has no whole
-  sign-off yet, so the release layout keeps R8's miss.
+  reads 14.8 ps at SS (flat setup +20.3 ps, hold +2.9 ps at FF) and gives
+  SIGNOFF PASS (setup +27.6 ps, hold +2.8 ps), but it is no release run and
+  its other own checks have not run, so the release layout keeps R8's miss.
 - `grade-spare-cell`: the placement repair sized the spare flop
   `spare_halt_0_flop1` up from SDFHx1 to SDFHx2, so the grade's spare
   islands differ from the 1.0 GHz engine's in one of 195 cells.
