@@ -29,7 +29,7 @@ are byte for byte release 1.3's, rebuilt at both commits. Every own check
 of the 1.0 GHz part passes; two of the grade's fail (section below).
 Commit c905a40 after it changes the grade engine's `pclk` tree to cure one
 of them (run G11, SIGNOFF PASS outside a release run); the other commits after it
-hold documents, records and the excerpt script.
+hold documents, records, the excerpt script and the pin list's fail check.
 
 **Release 1.3** (commit 32d16bb, release run R7) is release 1.2's routed
 engine with one metal-only ECO, which adds `STATUS.HALT_SEEN` from spare
