@@ -106,9 +106,13 @@ def read_window_lines(folder):
     return lines
 
 
+# Flat timing lines kept in the own checks' excerpts, pclk's and the miss line included
+FLAT_LINES = r"^flat: \w+ \w+ (setup WNS|setup margin|p?clk (setup|hold) skew|clk arrival|misses)"
+
+
 def own_checks_excerpt(build):
     build = Path(build)
-    lines = flat_lines(build / "flat", r"^flat: \w+ \w+ (setup WNS|setup margin|p?clk (setup|hold) skew|clk arrival|misses)")
+    lines = flat_lines(build / "flat", FLAT_LINES)
     paths = need(build / "flat" / "func-SS.paths").read_text()
     start = paths.find("Chain hop from g_tile[3]")
     end = paths.find("Chain hop from g_tile[4]")
@@ -126,7 +130,7 @@ def own_checks_excerpt(build):
 
 def grade_checks_excerpt(folder):
     folder = Path(folder)
-    lines = flat_lines(folder / "flat", r"^flat: \w+ \w+ (setup WNS|setup margin|p?clk (setup|hold) skew|clk arrival|misses)")
+    lines = flat_lines(folder / "flat", FLAT_LINES)
     lines += [""] + need(folder / "targets" / "targets.txt").read_text().rstrip().splitlines() + [""]
     lines += pick(need(folder / "ir" / "check.log").read_text().splitlines(), r"^(PASS|FAIL|NOTE)  ", "IR map lines") + [""]
     for level in ["tile", "engine"]:
