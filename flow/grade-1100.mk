@@ -56,6 +56,11 @@ $(TILE_DIR)/synth/nfa_tile.v: override export CLK_PERIOD := 1000
 # (make engine-pins), since the pin placer spreads them by the netlist.
 override export ENGINE_PIN_LIST := $(abspath flow/engine/pins.txt)
 
+# The spare flops keep the islands' SDFHx1: the engine's repair sized one
+# up, which drives the top's scan chain on to a register of tile 3 (R8), so
+# the repair buffers such nets instead.
+override export ENGINE_KEEP_SPARE_FLOPS := 1
+
 # ---------------------------------------------------------------------------
 # Threshold voltages
 # ---------------------------------------------------------------------------

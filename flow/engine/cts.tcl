@@ -252,14 +252,16 @@ if {[info exists ::env(ENGINE_CLOCK_PLAN)] && $::env(ENGINE_CLOCK_PLAN) eq "trun
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) {*}$::setup_repair_options
+keep_spare_flops {
+    repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) {*}$::setup_repair_options
+}
 
 # scan_en is freed for hold repair, so that the shift paths into the SE and
 # SI pins, which the functional mode holds still, get their hold cells.
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 unset_dont_use $::env(ENGINE_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN)
+keep_spare_flops { repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) }
 set_dont_use $::env(ENGINE_HOLD_CELLS)
 set_case_analysis 0 $scan_enable
 

@@ -47,7 +47,7 @@ if {[info exists ::env(ENGINE_SRAM_READ_BUFFER)]} {
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+keep_spare_flops { repair_design }
 detailed_placement
 check_placement -verbose
 
@@ -55,7 +55,7 @@ check_placement -verbose
 # Timing repair
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup {*}$::setup_repair_options
+keep_spare_flops { repair_timing -setup {*}$::setup_repair_options }
 detailed_placement
 check_placement -verbose
 

@@ -35,10 +35,12 @@ set scan_enable [get_ports scan_en]
 global_route -start_incremental
 
 unset_case_analysis $scan_enable
-repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_CAP_MARGIN)
+keep_spare_flops {
+    repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_CAP_MARGIN)
+}
 if {[worst_slack -min] < $::env(ENGINE_ECO_HOLD_MARGIN)} {
     unset_dont_use $::env(ENGINE_HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(ENGINE_ECO_HOLD_MARGIN) -hold_missed_only
+    keep_spare_flops { repair_timing -hold -hold_margin $::env(ENGINE_ECO_HOLD_MARGIN) -hold_missed_only }
     set_dont_use $::env(ENGINE_HOLD_CELLS)
 }
 set_case_analysis 0 $scan_enable

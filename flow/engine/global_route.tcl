@@ -86,11 +86,15 @@ global_route -start_incremental
 
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
-repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_CAP_MARGIN)
+keep_spare_flops {
+    repair_design -slew_margin $::env(ENGINE_SLEW_MARGIN) -cap_margin $::env(ENGINE_CAP_MARGIN)
+}
 set_case_analysis 0 $scan_enable
 
 if {[worst_slack -max] < $::env(ENGINE_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) {*}$::setup_repair_options
+    keep_spare_flops {
+        repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN) {*}$::setup_repair_options
+    }
 }
 
 # Hold is mended only at ends that miss the margin. Without
@@ -99,7 +103,7 @@ if {[worst_slack -max] < $::env(ENGINE_SETUP_MARGIN)} {
 unset_case_analysis $scan_enable
 if {[worst_slack -min] < $::env(ENGINE_HOLD_MARGIN)} {
     unset_dont_use $::env(ENGINE_HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) -hold_missed_only
+    keep_spare_flops { repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) -hold_missed_only }
     set_dont_use $::env(ENGINE_HOLD_CELLS)
 }
 set_case_analysis 0 $scan_enable

@@ -51,4 +51,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the repair takes out on its tightest paths at 909 ps.
 set setup_repair_options [expr {[info exists ::env(ENGINE_SETUP_REPAIR_OPTIONS)] ? $::env(ENGINE_SETUP_REPAIR_OPTIONS) : ""}]
 
+# A speed grade keeps its spare flops at their size and voltage through
+# every repair: they are marked dont_touch for the repair alone, since the
+# tree builder and the clock balance connect their clock pins later.
+proc keep_spare_flops {body} {
+    if {![info exists ::env(ENGINE_KEEP_SPARE_FLOPS)]} {
+        uplevel 1 $body
+        return
+    }
+    set flops [get_cells spare_*_flop*]
+    set_dont_touch $flops
+    uplevel 1 $body
+    unset_dont_touch $flops
+}
+
 source [file join [file dirname [info script]] notch.tcl]
