@@ -312,19 +312,24 @@ signoff-engine: engine signoff-tile $(GRADE_DESIGNS)
 	$(SIGNOFF) run signoff/$(SIGNOFF_ENGINE).toml $(SIGNOFF_FLAGS)
 
 # The 1.0 GHz part and the 1.1 GHz grade depend on nothing of each other
-# and are signed off side by side under make -j. In each, the engine waits
-# for its tile, and the ECO engine for the base levels that it starts from.
-.PHONY: signoff-1000 signoff-1100 signoff-grade
+# and are signed off side by side under make -j (make -j3 signoff). In each,
+# the engine waits for its tile; the ECO engine, which starts from the base
+# engine's layout, waits for the tile as well and is signed off beside the
+# base engine. The base engine's own checks run as soon as its sign-off
+# passes, the ECO engine's after them.
+.PHONY: signoff-1000 signoff-1100 signoff-grade own-checks-base
 
 signoff: signoff-1000 signoff-1100
 
-signoff-1000: signoff-engine signoff-eco
-	$(MAKE) own-checks
+signoff-1000: own-checks-base signoff-eco
 	$(MAKE) own-checks-eco
 
-# The grade's engine is synthesized from the patched copy, which this make
-# builds once for both sides.
-signoff-1100: eco-halt-seen
+own-checks-base: signoff-engine $(CELL_MODELS)
+	$(MAKE) own-checks
+
+# The grade's engine is synthesized from the patched copy and its own checks
+# simulate with the cell models, which this make builds once for both sides.
+signoff-1100: eco-halt-seen $(CELL_MODELS)
 	$(MAKE) GRADE=1100 signoff-grade
 
 signoff-grade: signoff-engine

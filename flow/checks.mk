@@ -27,7 +27,8 @@ SRAM_MODEL := model/nfa_model.sv tb/nfa_tb_pkg.sv tb/models/fakeram7_256x32.sv
 # The kit models only its RVT cells. The LVT and SLVT cells have the same
 # functions, so run-time copies with the other names stand in for them.
 CELL_MODEL_DIR := $(BUILD)/cell_models
-GATE_MODELS     = $(KIT_GATE_MODELS) $(CELL_MODEL_DIR)/asap7_L.v $(CELL_MODEL_DIR)/asap7_SL.v
+CELL_MODELS    := $(CELL_MODEL_DIR)/asap7_L.v $(CELL_MODEL_DIR)/asap7_SL.v
+GATE_MODELS     = $(KIT_GATE_MODELS) $(CELL_MODELS)
 
 $(CELL_MODEL_DIR)/asap7_%.v: $(KIT_GATE_MODELS)
 	mkdir -p $(dir $@)
@@ -304,16 +305,19 @@ check-bench-clock-fails:
 
 # The grade keeps the 1.0 GHz part's outlines, pins and their order, supply
 # wires, macro places and taps at both levels, and its spare islands, each
-# placed beside the logic that it serves.
-FLOORPLAN_REFERENCE  := $(BUILD)/signoff
+# placed beside the logic that it serves. The references are the 1.0 GHz
+# final layouts, which its sign-off reads, built by make signoff before the
+# grade's sign-off is done.
+FLOORPLAN_TILE       := $(BUILD)/nfa_tile/11_final.def
+FLOORPLAN_ENGINE     := $(BUILD)/nfa_engine/10_final.def
 FLOORPLAN_COMPONENTS := --component 'TAP_.*' --component 'PHY_EDGE_.*' --cell 'spare_.*'
 SAME_FLOORPLAN        = $(PYTHON) scripts/same_floorplan.py $(FLOORPLAN_COMPONENTS)
 
 check-grade-floorplan:
 	mkdir -p $(OWN_CHECKS_DIR)
-	{ $(SAME_FLOORPLAN) --name tile --reference $(FLOORPLAN_REFERENCE)/nfa_tile/layout/final.def \
+	{ $(SAME_FLOORPLAN) --name tile --reference $(FLOORPLAN_TILE) \
 	      --layout $(SIGNED_TILE)/layout/final.def; tile=$$?; \
-	  $(SAME_FLOORPLAN) --name engine --reference $(FLOORPLAN_REFERENCE)/nfa_engine/layout/final.def \
+	  $(SAME_FLOORPLAN) --name engine --reference $(FLOORPLAN_ENGINE) \
 	      --layout $(SIGNED_ENGINE)/layout/final.def --component 'g_tile.*u_tile' --component '.*u_ram\.u_ram'; \
 	  test $$tile -eq 0 -a $$? -eq 0; } | tee $(OWN_CHECKS_DIR)/floorplan.txt; exit $${PIPESTATUS[0]}
 
@@ -322,8 +326,8 @@ FLOORPLAN_CASE := tests/cases/tile_pin_moved.sed
 
 check-grade-floorplan-fails:
 	mkdir -p $(OWN_CHECKS_DIR)
-	sed -f $(FLOORPLAN_CASE) $(FLOORPLAN_REFERENCE)/nfa_tile/layout/final.def > $(OWN_CHECKS_DIR)/pin_moved.def
-	! cmp -s $(FLOORPLAN_REFERENCE)/nfa_tile/layout/final.def $(OWN_CHECKS_DIR)/pin_moved.def
-	$(SAME_FLOORPLAN) --name tile --reference $(FLOORPLAN_REFERENCE)/nfa_tile/layout/final.def \
+	sed -f $(FLOORPLAN_CASE) $(FLOORPLAN_TILE) > $(OWN_CHECKS_DIR)/pin_moved.def
+	! cmp -s $(FLOORPLAN_TILE) $(OWN_CHECKS_DIR)/pin_moved.def
+	$(SAME_FLOORPLAN) --name tile --reference $(FLOORPLAN_TILE) \
 	    --layout $(OWN_CHECKS_DIR)/pin_moved.def > $(OWN_CHECKS_DIR)/floorplan_fails.log 2>&1; \
 	    $(call expect_failure,$(OWN_CHECKS_DIR)/floorplan_fails.log,^FAIL  tile pins: .* 1 changed)

@@ -61,7 +61,7 @@ HALT_SEEN_MODEL  = $(addprefix $(HALT_SEEN_DIR)/,$(SRAM_MODEL))
 
 .PHONY: signoff-eco own-checks-eco
 
-signoff-eco: engine-eco engine-eco-synth eco-halt-seen signoff-engine
+signoff-eco: engine-eco engine-eco-synth eco-halt-seen signoff-tile
 	$(SIGNOFF) run signoff/nfa_engine-halt_seen.toml $(SIGNOFF_FLAGS)
 
 own-checks-eco:
