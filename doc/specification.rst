@@ -1243,7 +1243,10 @@ One island holds 15 cells and 1.79 um2. The gates and tie cells are marked
 ``dont_touch``, so no repair step removes or resizes them, and their outputs
 are left open. The spare flops are left free, so the clock tree builder
 clocks them like any other register, and the scan stitching puts them into
-the chain of their clock domain. Their outputs are constant in functional
+the chain of their clock domain. In the 1.1 GHz grade's engine they are
+marked ``dont_touch`` for the length of each repair step and freed after
+it, so that no repair sizes them and a net that a spare flop drives is
+buffered instead. Their outputs are constant in functional
 mode, and the gates do not switch, so the spares add only the flops' clock
 power. The islands of each level are listed below.
 

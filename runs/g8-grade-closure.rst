@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   g8-grade-closure.rst: closing the grade's last misses, G8 to G11
+   g8-grade-closure.rst: closing the grade's last misses, G8 to G12
    ---------------------------------------------------------------------------
 
 =====================================================
-G8 to G11, T8: Closing the grade's last misses
+G8 to G12, T8: Closing the grade's last misses
 =====================================================
 
 GE3 and GE4 (`g7-grade-signoff`_) left four misses of the grade: setup at SS
@@ -170,5 +170,51 @@ R8's, and of its own checks only flat timing ran. Its flow reads hold -2.4 ps
 at FF on its own extraction, which the routed ECO's hold repair left,
 while the sign-off reads +2.8 ps, so the grade's hold margin at FF is thin.
 The spare flop ``spare_halt_0_flop1`` is still SDFHx2.
+
+6 Spare flop size
+=================
+
+In R8 the grade's floorplan check found one of the engine's 195 spare cells
+changed: ``spare_halt_0_flop1`` was SDFHx2 where the islands place SDFHx1
+(release record, R8). The spare flops are left free so that the tree
+builder clocks them and the scan stitching puts them in a chain; this one
+drives the top's chain on to a spine register of tile 3, and the electrical
+repair of the detailed placement sized it up for that net (R8's
+``6_detail_place.def`` holds SDFHx2, ``5_scan_stitch.def`` SDFHx1). The 1.0
+GHz engine, placed differently, kept it. Commit fa6b4eb marks the spare
+flops ``dont_touch`` for the length of each repair of the grade's engine
+(placement, clock tree, global route, routed ECO, under the grade's
+``ENGINE_KEEP_SPARE_FLOPS``) and frees them again after it, since a
+``dont_touch`` flop takes no new clock net; the repair buffers such a net
+instead of sizing its driver.
+
+G12 is the grade built from synthesis by ``make GRADE=1100 engine`` at
+fa6b4eb, with commit c905a40's ``pclk`` trees, in a folder of its own, and
+judged by ``signoff run signoff/nfa_engine-1100.toml --only timing`` with an
+``--out`` of its own. Its grade tile, the engine's synthesized netlist and
+its layout up to the scan stitching are byte for byte R8's; the layouts
+differ from the detailed placement on.
+
+===============================  ========================  ========================
+Figure                           R8                        G12
+===============================  ========================  ========================
+Spare cells as in 1.0 GHz        194 of 195                195 of 195
+                                 (same_floorplan.py)       (same_floorplan.py)
+Setup at SS, sign-off            +45.6 ps                  +9.2 ps
+Worst setup path                 ``m_axis_tready`` to      ``m_axis_tready`` to
+                                 ``count[2]``              ``count[4]``
+Hold at FF, sign-off             +6.2 ps                   +8.6 ps
+Flow's final setup / hold        +36.5 / +11.6 ps          +16.6 / +9.0 ps
+Top cells, area                  15,776, 2,507.6 um2       15,898, 2,450.9 um2
+SLVT / LVT share                 0.9% / 20.2%              2.1% / 22.4%
+Registers' mean insertion, SS    \-                        540.5 ps (flow)
+===============================  ========================  ========================
+
+G12's worst setup path is the stream input's path into the match queue's
+count that G9 and G10 found, here through the input buffer (SLVT), an SLVT
+BUFx2 and an RVT HB1xp67 hold cell (33.7 ps) that the hold repair set for
+``m_axis_tready``'s short paths, then five SLVT gates; the sign-off's worst
+setup slack is 7.4 ps below the flow's final stage's. The release
+run R9 lays out the same sources.
 
 .. _g7-grade-signoff: g7-grade-signoff.rst

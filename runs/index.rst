@@ -57,7 +57,9 @@ the engine on T8's views and G10 with faster hold cells in its ECO. R8 is the re
 1.4: the 1.0 GHz part from a clean clone of 66357db and the grade
 (grade tile and grade eng.) from one of a2761c3. G11 is R8's grade engine
 rebuilt from detailed placement with ``pclk``'s gated trees built first,
-signed off whole without a release run, and judged by flat timing.
+signed off whole without a release run, and judged by flat timing. G12
+is the grade built from synthesis with its spare flops kept at their size
+in every repair, judged by a timing-only sign-off.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -121,6 +123,7 @@ R8      ECO engine  sign-off PASS    66357db   +27.2     0         +11.1     0  
 R8      grade tile  sign-off PASS    a2761c3   +24.9     0         +8.7      0      4,443.1    `release`_
 R8      grade eng.  sign-off PASS    a2761c3   +45.6     0         +6.2      0      2,507.6    `release`_
 G11     nfa_engine  sign-off PASS    c905a40   +27.6     0         +2.8      \-     2,489.5    `g8-grade-closure`_
+G12     nfa_engine  timing only      fa6b4eb   +9.2      0         +8.6      \-     2,450.9    `g8-grade-closure`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst
