@@ -110,6 +110,16 @@ def read_window_lines(folder):
 FLAT_LINES = r"^flat: \w+ \w+ (setup WNS|setup margin|p?clk (setup|hold) skew|clk arrival|misses)"
 
 
+def layout_check_lines(folder):
+    """Targets, IR maps, scan shift, control outputs and read window of one part."""
+    lines = need(folder / "targets" / "targets.txt").read_text().rstrip().splitlines() + [""]
+    lines += pick(need(folder / "ir" / "check.log").read_text().splitlines(), r"^(PASS|FAIL|NOTE)  ", "IR map lines") + [""]
+    for level in ["tile", "engine"]:
+        lines += pick(need(folder / "scan" / level / "shift.log").read_text().splitlines(), r"^scan:|SCAN",
+                      f"scan shift of the {level}")
+    return lines + xcheck_lines(folder / "xcheck") + read_window_lines(folder / "read_window")
+
+
 def own_checks_excerpt(build):
     build = Path(build)
     lines = flat_lines(build / "flat", FLAT_LINES)
@@ -119,24 +129,12 @@ def own_checks_excerpt(build):
     if start < 0 or end < start:
         raise InputError("no chain hop from tile 3 in the flat timing paths")
     hop = [line.rstrip() for line in paths[start:end].splitlines() if line.strip()]
-    lines += ["", "func SS:"] + hop + [""]
-    lines += need(build / "targets" / "targets.txt").read_text().rstrip().splitlines() + [""]
-    lines += pick(need(build / "ir" / "check.log").read_text().splitlines(), r"^(PASS|FAIL|NOTE)  ", "IR map lines") + [""]
-    for level in ["tile", "engine"]:
-        lines += pick(need(build / "scan" / level / "shift.log").read_text().splitlines(), r"^scan:|SCAN",
-                      f"scan shift of the {level}")
-    return lines + xcheck_lines(build / "xcheck") + read_window_lines(build / "read_window")
+    return lines + ["", "func SS:"] + hop + [""] + layout_check_lines(build)
 
 
 def grade_checks_excerpt(folder):
     folder = Path(folder)
-    lines = flat_lines(folder / "flat", FLAT_LINES)
-    lines += [""] + need(folder / "targets" / "targets.txt").read_text().rstrip().splitlines() + [""]
-    lines += pick(need(folder / "ir" / "check.log").read_text().splitlines(), r"^(PASS|FAIL|NOTE)  ", "IR map lines") + [""]
-    for level in ["tile", "engine"]:
-        lines += pick(need(folder / "scan" / level / "shift.log").read_text().splitlines(), r"^scan:|SCAN",
-                      f"scan shift of the {level}")
-    lines += xcheck_lines(folder / "xcheck") + read_window_lines(folder / "read_window") + [""]
+    lines = flat_lines(folder / "flat", FLAT_LINES) + [""] + layout_check_lines(folder) + [""]
     lines += pick(need(folder / "bench_clock.txt").read_text().splitlines(), r"^(PASS|FAIL)  ", "bench clock lines")
     return lines + pick(need(folder / "floorplan.txt").read_text().splitlines(), r"^(PASS|FAIL)  ", "floorplan lines")
 
