@@ -223,14 +223,20 @@ estimate_parasitics -placement
 # The trees behind the clock gates are built first. The builder then
 # balances each tap's tree against the delay behind its gates, and leaves
 # those trees and the trunk as they are.
-set gated_nets {}
-dict for {name iterms} $regions {
+proc gated_nets {iterms} {
+    set nets {}
     foreach iterm $iterms {
         set gated [[$iterm getInst] findITerm GCLK]
-        if {$gated ne "NULL"} {
-            lappend gated_nets [[$gated getNet] getName]
+        if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+            lappend nets [[$gated getNet] getName]
         }
     }
+    return $nets
+}
+
+set gated_nets {}
+dict for {name iterms} $regions {
+    lappend gated_nets {*}[gated_nets $iterms]
 }
 set tap_nets {}
 dict for {name iterm} $taps {
@@ -249,13 +255,7 @@ foreach nets [list $gated_nets $tap_nets] {
 # all, and the APB hold gate drives its 51 registers on one net; pclk's own
 # tree is then balanced against the delay behind the gates, as for clk.
 set pclk_net   [[$block findBTerm pclk] getNet]
-set pclk_gated {}
-foreach iterm [$pclk_net getITerms] {
-    set gated [[$iterm getInst] findITerm GCLK]
-    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-        lappend pclk_gated [[$gated getNet] getName]
-    }
-}
+set pclk_gated [gated_nets [$pclk_net getITerms]]
 puts "clock: pclk gated nets [llength $pclk_gated]: $pclk_gated"
 if {[llength $pclk_gated] > 0} {
     clock_tree_synthesis \
