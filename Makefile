@@ -313,10 +313,10 @@ signoff-engine: engine signoff-tile $(GRADE_DESIGNS)
 
 # The 1.0 GHz part and the 1.1 GHz grade depend on nothing of each other
 # and are signed off side by side under make -j (make -j3 signoff). In each,
-# the engine waits for its tile; the ECO engine, which starts from the base
-# engine's layout, waits for the tile as well and is signed off beside the
-# base engine. The base engine's own checks run as soon as its sign-off
-# passes, the ECO engine's after them.
+# the engine waits for its tile, and the ECO engine for the base engine: an
+# engine's sign-off holds up to 10 GB, and three at once ran out of memory
+# on a machine of 47 GB (release run R9). The base engine's own checks run
+# beside the ECO engine's sign-off, the ECO engine's after it.
 .PHONY: signoff-1000 signoff-1100 signoff-grade own-checks-base
 
 signoff: signoff-1000 signoff-1100

@@ -61,7 +61,7 @@ HALT_SEEN_MODEL  = $(addprefix $(HALT_SEEN_DIR)/,$(SRAM_MODEL))
 
 .PHONY: signoff-eco own-checks-eco
 
-signoff-eco: engine-eco engine-eco-synth eco-halt-seen signoff-tile
+signoff-eco: engine-eco engine-eco-synth eco-halt-seen signoff-engine
 	$(SIGNOFF) run signoff/nfa_engine-halt_seen.toml $(SIGNOFF_FLAGS)
 
 own-checks-eco:
