@@ -48,12 +48,12 @@ sim_required = $(if $(value simulate),,$(error tools/tools.mk defines no simulat
 expect_failure = test $$? -ne 0 && grep -E '$(2)' $(1)
 
 .PHONY: own-checks own-checks-fail check-flat-timing check-ir-maps check-targets check-scan check-xcheck \
-        check-read-window check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails \
+        check-read-window check-read-window-bench-fails check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails \
         check-scan-fails check-xcheck-fails check-read-window-fails scan-tile scan-engine xcheck-rtl xcheck-netlist
 
 own-checks:      check-flat-timing check-ir-maps check-targets check-scan check-xcheck check-read-window
 own-checks-fail: check-flat-timing-fails check-flat-margin-fails check-ir-maps-fails check-targets-fails check-scan-fails \
-                 check-xcheck-fails check-read-window-fails
+                 check-xcheck-fails check-read-window-fails check-read-window-bench-fails
 
 # The targets read the skew from the flat timing reports, so these run in
 # order.
@@ -240,7 +240,8 @@ READ_WINDOW_RUNS := test=directed test=random,seed=1 test=random,seed=2 test=man
 READ_WINDOW_TB   := $(SRAM_MODEL) tb/nfa_engine_tb.sv tb/read_window_check.sv
 
 # $(call read_window,DIR,SOURCES,RUNS) runs each run into its own log and
-# fails if any run fails or its monitor does not pass.
+# fails if any run fails, its testbench reports no pass or any failure (the
+# simulator exits 0 after a testbench failure), or its monitor does not pass.
 define read_window
 	$(sim_required)
 	$(call file_list,$(1)/files.f,$(KIT_CELL_MODELS) $(2) $(READ_WINDOW_TB))
@@ -248,7 +249,8 @@ define read_window
 	for run in $(3); do \
 	    $(call simulate,$(1)/files.f,nfa_engine_tb,$$(echo +$$run | sed 's/,/ +/g')) > $(1)/$$run.log 2>&1; status=$$?; \
 	    echo "$$run: $$(grep -E '^(READ WINDOW|BENCH) ' $(1)/$$run.log | tr '\n' ' ')"; \
-	    test $$status -eq 0 && grep -q '^READ WINDOW PASS' $(1)/$$run.log || failed=1; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/$$run.log && ! grep -q '^BENCH FAIL' $(1)/$$run.log \
+	        && grep -q '^READ WINDOW PASS' $(1)/$$run.log || failed=1; \
 	done; \
 	test $$failed -eq 0
 endef
@@ -260,6 +262,18 @@ check-read-window:
 # one count lower, must fail in the monitor.
 READ_WINDOW_CASE  := tests/cases/read_window_short_wait.sed
 READ_WINDOW_FAILS := $(READ_WINDOW_DIR)/fails
+
+# A testbench that fails every event while the monitor passes must fail too.
+READ_WINDOW_BENCH_CASE := tests/cases/read_window_bench_fail.sed
+
+check-read-window-bench-fails: READ_WINDOW_TB = $(SRAM_MODEL) $(READ_WINDOW_FAILS)/bench/nfa_engine_tb.sv tb/read_window_check.sv
+check-read-window-bench-fails:
+	mkdir -p $(READ_WINDOW_FAILS)/bench
+	sed -f $(READ_WINDOW_BENCH_CASE) tb/nfa_engine_tb.sv > $(READ_WINDOW_FAILS)/bench/nfa_engine_tb.sv
+	! cmp -s tb/nfa_engine_tb.sv $(READ_WINDOW_FAILS)/bench/nfa_engine_tb.sv
+	$(call read_window,$(READ_WINDOW_FAILS)/bench,$(CHECK_RTL),test=directed); \
+	    $(call expect_failure,$(READ_WINDOW_FAILS)/bench/test=directed.log,^READ WINDOW PASS) \
+	    && grep -E '^BENCH FAIL: [0-9]+ errors' $(READ_WINDOW_FAILS)/bench/test=directed.log
 
 check-read-window-fails:
 	mkdir -p $(READ_WINDOW_FAILS)
