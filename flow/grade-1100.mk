@@ -94,6 +94,13 @@ override ENGINE_VT_CLOCK_GATES    := 1
 # s_axis_tvalid to the converter at -0.5 ps.
 override export ENGINE_VT_ECO_MARGIN := 45
 
+# A hold cell on those paths takes its faster twin where the hold slack
+# through it stays at 10 ps, the most by which the sign-off's extraction has
+# read a hold path shorter than the ECO's. At 15 ps the RVT hold cell on
+# m_axis_tready stayed (16.5 ps of hold through it at FF), and flat timing
+# read the stream input's path to the queue's count at -4.4 ps (R9).
+override export ENGINE_ECO_HOLD_TWIN_MARGIN := 10
+
 # At 909 ps the setup repair took the port buffer off a class input, which
 # the sign-off requires; the grade's repair removes no buffers.
 override export SETUP_REPAIR_OPTIONS        := -skip_buffer_removal

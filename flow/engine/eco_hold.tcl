@@ -82,8 +82,10 @@ if {[info exists ::env(ENGINE_VT_ECO_MARGIN)]} {
               [llength $changed] [llength $ends] $::env(ENGINE_VT_ECO_MARGIN) $before [worst_slack -max]]
 
     # Hold cells on those paths then take their SLVT or else LVT twin where
-    # the hold slack through them, shift paths included, stays at the ECO's
-    # hold margin; any other keeps its voltage.
+    # the hold slack through them, shift paths included, stays at the twin
+    # margin (the ECO's hold margin unless set); any other keeps its voltage.
+    set twin_margin [expr {[info exists ::env(ENGINE_ECO_HOLD_TWIN_MARGIN)] ?
+                           $::env(ENGINE_ECO_HOLD_TWIN_MARGIN) : $::env(ENGINE_ECO_HOLD_MARGIN)}]
     set hold_cells {}
     foreach end $ends {
         foreach point [get_property $end points] {
@@ -101,7 +103,7 @@ if {[info exists ::env(ENGINE_VT_ECO_MARGIN)]} {
         set kept   $master
         foreach twin [list [slvt_twin $master] [regsub {_R$} $master _L]] {
             replace_cell $name $twin
-            if {[get_property [get_pins $name/Y] slack_min] >= $::env(ENGINE_ECO_HOLD_MARGIN)} {
+            if {[get_property [get_pins $name/Y] slack_min] >= $twin_margin} {
                 set kept $twin
                 break
             }
