@@ -380,7 +380,7 @@ readme-picture: doc/images/nfa_engine.png doc/images/nfa_tile.png
 
 # Short excerpts of a release run's reports, committed under runs/excerpts
 # after make signoff and make handoff.
-RELEASE_RUN ?= R8
+RELEASE_RUN ?= R9
 
 .PHONY: release-excerpts
 release-excerpts:

@@ -59,7 +59,11 @@ the engine on T8's views and G10 with faster hold cells in its ECO. R8 is the re
 rebuilt from detailed placement with ``pclk``'s gated trees built first,
 signed off whole without a release run, and judged by flat timing. G12
 is the grade built from synthesis with its spare flops kept at their size
-in every repair, judged by a timing-only sign-off.
+in every repair, judged by a timing-only sign-off. R9 is the release run
+of release 1.4: all five configurations from one clean clone of c97d6db.
+G13 is R9's grade engine rebuilt from its detailed routes with faster
+hold cells in the routed ECO, judged by a timing-only sign-off and flat
+timing.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -124,6 +128,12 @@ R8      grade tile  sign-off PASS    a2761c3   +24.9     0         +8.7      0  
 R8      grade eng.  sign-off PASS    a2761c3   +45.6     0         +6.2      0      2,507.6    `release`_
 G11     nfa_engine  sign-off PASS    c905a40   +27.6     0         +2.8      \-     2,489.5    `g8-grade-closure`_
 G12     nfa_engine  timing only      fa6b4eb   +9.2      0         +8.6      \-     2,450.9    `g8-grade-closure`_
+R9      nfa_tile    sign-off PASS    c97d6db   +18.0     0         +13.0     0      4,417.1    `release`_
+R9      nfa_engine  sign-off PASS    c97d6db   +27.2     0         +11.1     0      2,233.3    `release`_
+R9      ECO engine  sign-off PASS    c97d6db   +27.2     0         +11.1     0      2,233.3    `release`_
+R9      grade tile  sign-off PASS    c97d6db   +24.9     0         +8.7      0      4,443.1    `release`_
+R9      grade eng.  sign-off PASS    c97d6db   +9.2      0         +8.6      0      2,450.9    `release`_
+G13     nfa_engine  timing only      bc1d8fe   +14.5     0         +8.6      \-     2,450.9    `g8-grade-closure`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst

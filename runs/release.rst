@@ -488,3 +488,130 @@ SRAMs were counted at 3.09 mW each, the IR map of every placement is within
 2.4% (worst 1.18%), the tile's synthesized cells fill 52.3% of the kept
 core, the channels are 9.98 um and M8 and M9 carry supply only.
 
+
+9 R9, commit c97d6db: release 1.4
+=================================
+
+R9 signs off all five configurations from one clean clone of commit
+c97d6db, beside a copy of the locked limits, into an empty build folder,
+with ``make -j3 signoff SIGNOFF_FLAGS=--record`` started at 06:42. The
+machine ran out of memory twice under it, and the kernel stopped a sign-off
+each time:
+
+* at 07:04, with a CI run on the same machine, the 1.0 GHz tile's sign-off;
+  make then started nothing new, and its grade half went on;
+* at 08:18, with three engine sign-offs at once (the 1.0 GHz engine, the
+  ECO engine and the grade's engine, each holding up to 10 GB), the ECO
+  engine's and the grade engine's.
+
+Each stopped step was then run by hand in the same clone, as its make
+recipe runs it: ``make -j2 signoff-1000 SIGNOFF_FLAGS=--record`` (the 1.0
+GHz layout flow from the clock tree on, where the first make had stopped,
+the tile's and the engine's sign-off), ``signoff run
+signoff/nfa_engine-1100.toml --record`` and ``signoff run
+signoff/nfa_engine-halt_seen.toml --record``, then the own checks
+(``make own-checks``, ``make own-checks-eco``, and ``make -k GRADE=1100
+own-checks-grade`` with the recipe's second line, the read window and the
+RTL's control outputs, after it), then ``make handoff``. The grade tile's
+sign-off is the first make's. Commit ca2a383 after R9 makes the ECO
+engine's sign-off wait for the base engine's again, so that no more than
+two engine sign-offs run at once.
+
+.. code-block:: text
+
+   SIGNOFF PASS nfa_tile: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine: 29 passed; not applicable: frozen, antenna,
+         rebuilt, faults, record
+   SIGNOFF PASS nfa_engine-halt_seen: 30 passed; not applicable: antenna,
+         rebuilt, faults, record
+   SIGNOFF PASS nfa_tile-1100: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine-1100: 29 passed; not applicable: frozen,
+         antenna, rebuilt, faults, record
+
+The 1.0 GHz part is byte for byte R8's: the synthesized netlists, final
+DEF and netlists of the tile and the engine, the tile's views, the ECO's
+synthesized netlist, DEF and netlist, and the three GDS record by record
+with the time stamps masked. Every figure of its three sign-offs equals
+R8's but the bench run times (tile 87.3 s, engine 71.4 s, ECO engine
+132.3 s), and its own checks give R8's figures. The grade's tile is byte
+for byte R8's, and so are its figures but the bench run time (82.1 s). The
+grade's engine differs from the detailed placement on: it keeps the spare
+flops at their size (commit fa6b4eb) and builds ``pclk``'s gated trees
+first (commit c905a40); its layout is G12's (record G8 to G12).
+
+=========================================  =====================  =====================
+Figure                                     1.1 GHz grade, R8      1.1 GHz grade, R9
+=========================================  =====================  =====================
+Tile setup at SS, hold at FF               +24.9 / +8.7 ps        +24.9 / +8.7 ps
+Engine setup at SS, hold at FF             +45.6 / +6.2 ps        +9.2 / +8.6 ps
+Engine setup at TT and FF                  +120.7 / +161.1 ps     +95.0 / +143.8 ps
+Worst engine setup path                    ``m_axis_tready`` to   ``m_axis_tready`` to
+                                           ``count[2]``           ``count[4]``
+Flat setup at SS, hold at FF               +24.9 / +6.5 ps        **-4.4** / +8.6 ps
+Skew of clk register pairs, SS             86.9 / 86.1 ps         90.6 / 86.2 ps
+(setup / hold)
+Skew of clk register pairs, FF             59.4 / 57.8 ps         56.7 / 62.2 ps
+Skew of pclk register pairs, SS            122.6 / 124.5 ps       14.0 / 15.5 ps
+Skew of pclk register pairs, FF            69.2 / 70.9 ps         10.4 / 11.5 ps
+Top registers' mean insertion, SS          555.2 ps               559.8 ps
+SLVT share, tile / top / all levels        5.7% / 0.9% / 5.4%     5.7% / 2.1% / 5.5%
+LVT share, tile / top                      10.8% / 20.2%          10.8% / 22.4%
+Tile IR drop, VDD / VSS                    0.23% / 0.23%          0.23% / 0.23%
+Engine IR drop, VSS / VDD                  1.19% / 0.93%          1.21% / 0.93%
+IR drop per placement, worst               1.18% (tile 6, VSS)    1.18% (tile 6, VSS,
+                                                                  8.27 mV)
+SRAM power as counted                      3.09 mW each           3.09 mW each
+Power at the virus, tile / engine          9.97 / 110.7 mW        9.97 / 110.6 mW
+Top cells, cell area                       15,776, 2,507.6 um2    15,898, 2,450.9 um2
+Spare cells as in 1.0 GHz                  194 of 195             195 of 195
+Mutants, engine all / control              96.7% / 95%            96.7% / 95%
+Coverage, engine lines / branches          99.1% / 99.1%          99.1% / 99.1%
+Levels                                     nfa_tile-1100's PASS   nfa_tile-1100's PASS
+=========================================  =====================  =====================
+
+The grade's own checks (``build/own-1100``) passed but for one:
+``check-flat-timing`` reads ``m_axis_tready`` to ``u_queue.count[4]`` at
+-4.4 ps at SS in the functional mode, where the grade engine's own sign-off
+reads +9.2 ps. The flat check refers the input's 550 ps budget to the mean
+``clk`` arrival over both levels' registers (608.0 ps), 7.3 ps later than
+the top's alone in the engine's timing (600.7 ps), and reads the path 6.5
+ps longer. The path runs through the input buffer, an SLVT BUFx2 and an RVT
+HB1xp67 hold cell (33.7 ps at SS) that the routed ECO kept for
+``m_axis_tready``'s hold at FF, then five SLVT gates. Every other flat
+figure passes: hold +8.6 ps at FF, ``clk`` pair skew 90.6 ps at SS,
+``pclk`` pair skew 14.0 ps at SS (R8's miss closed), the read-data margin
++203.5 ps. ``check-grade-floorplan`` passes: outlines, all 278 and 177 pins,
+supply wires, macro and tap places and all 195 and 330 spare cells as in
+the 1.0 GHz part (R8's spare-cell miss closed).
+
+Scan shift passed on the 4 and 20 chains, the control outputs were known
+after reset on the RTL and the netlist (367 samples each), the read window
+held in its nine runs at the 908 ps bench clock (352 captures), every run
+of both levels' sign-off ran at the 908 ps bench clock (205 of 205 runs of
+the tile, 183 of 183 of the engine, stopped mutant runs counted by their
+command line), the SRAMs were counted at 3.09 mW each, the IR map of every
+placement is within 2.4% (worst 1.18%), the tile's synthesized cells fill
+52.3% of the kept core, the channels are 9.98 um and M8 and M9 carry supply
+only.
+
+The 1.0 GHz part's own checks give R8's figures: flat setup +11.2 ps at
+SS and hold +5.8 ps at FF, ``clk`` pair skew 97.9 ps at SS, read-data
+margin +223.1 ps, IR per placement 1.02% at worst; the ECO engine's flat
++9.3 / +6.5 ps, skew 97.9 ps, ``response_rdata[5]`` +198.3 ps, scan shift
+through its 20 chains, known control outputs (367 samples) and the read
+window (346 captures). ``make handoff`` then built the views of all three
+1.0 GHz levels and of the grade (``build/handoff-1100``); the tile models
+agree with flat timing within 2.0 ps on the 1.0 GHz engine and 1.9 ps on
+the grade's, on every path across the tile boundary.
+
+The grade's second own-check line was first given by hand twice wrongly:
+once without its runs' bench clock argument, into the grade's folder, and
+once without the grade's setting, which ran the patched testbench on the
+1.0 GHz sources into the 1.0 GHz part's folder, where three runs failed
+their ``HALT_SEEN`` checks and the check still passed, since the simulator
+exits 0 after a testbench failure. Those logs were removed, and both parts'
+read window and RTL control outputs ran again as their recipes give them;
+every run of both passes its testbench (1.0 GHz part: 346 captures). The
+check's weakness is mended in commit a70d43f, with a case that fails.

@@ -23,20 +23,20 @@ nfa_engine-1100,bench_cycles,9929
 nfa_engine-1100,bench_match_latency_cycles,10
 nfa_engine-1100,bench_virus_end_ns,22470.7
 nfa_engine-1100,bench_virus_start_ns,4320.7
-nfa_engine-1100,cell_area_um2,2507.6
+nfa_engine-1100,cell_area_um2,2450.91
 nfa_engine-1100,core_area_um2,267557
 nfa_engine-1100,die_area_um2,267557
 nfa_engine-1100,excepted_endpoints,420
 nfa_engine-1100,exceptions,24
-nfa_engine-1100,hold_slack_ns,0.006206
+nfa_engine-1100,hold_slack_ns,0.008607
 nfa_engine-1100,max_delays_ns,1.909
 nfa_engine-1100,multicycles,3
 nfa_engine-1100,period_ns,0.909
-nfa_engine-1100,power_mw,110.664
-nfa_engine-1100,setup_slack_ns,0.045611
+nfa_engine-1100,power_mw,110.601
+nfa_engine-1100,setup_slack_ns,0.009215
 nfa_engine-1100,synth_cells,8333
 nfa_engine-1100,timed_endpoints,16552
-nfa_engine-1100,wire_length_um,460279
+nfa_engine-1100,wire_length_um,460844
 nfa_engine-halt_seen,bench_bytes_per_cycle,1
 nfa_engine-halt_seen,bench_cycles,24782
 nfa_engine-halt_seen,bench_match_latency_cycles,10
