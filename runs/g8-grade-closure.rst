@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   g8-grade-closure.rst: closing the grade's last misses, G8 to G12
+   g8-grade-closure.rst: closing the grade's last misses, G8 to G13
    ---------------------------------------------------------------------------
 
 =====================================================
-G8 to G12, T8: Closing the grade's last misses
+G8 to G13, T8: Closing the grade's last misses
 =====================================================
 
 GE3 and GE4 (`g7-grade-signoff`_) left four misses of the grade: setup at SS
@@ -216,5 +216,48 @@ BUFx2 and an RVT HB1xp67 hold cell (33.7 ps) that the hold repair set for
 ``m_axis_tready``'s short paths, then five SLVT gates; the sign-off's worst
 setup slack is 7.4 ps below the flow's final stage's. The release
 run R9 lays out the same sources.
+
+7 Flat setup on the stream input
+================================
+
+R9's own checks read flat setup at SS at -4.4 ps, on ``m_axis_tready`` to
+``u_queue.count[4]``, where the grade engine's sign-off reads +9.2 ps
+(release record, R9). Two things part the readings. The input's 550 ps
+budget counts from the mean ``clk`` arrival, which the engine's timing
+takes over the top's registers (the reference register at 600.7 ps) and
+the flat check over both levels' registers (608.0 ps); and the flat check
+reads the path 6.5 ps longer (219.2 against 212.7 ps). The path is the
+input buffer (BUFx6f, SLVT, 25.4 ps), two hold cells (BUFx2 on SLVT, 18.1
+ps; HB1xp67 on RVT, 33.7 ps), then five SLVT gates to the count register.
+The match queue's registers hang on the corner tap's tree, whose clock
+arrives 84 ps before the mean at SS (516.2 against 600.7 ps) and 52 ps
+after it at FF (365.6 against 313.2 ps), so the input needs hold cells at
+FF: 16.5 ps of hold is left through them. The routed ECO offers a hold cell
+on a near-critical path its faster twin only where 15 ps of hold stays, so
+the RVT HB1xp67 stayed.
+
+Commit bc1d8fe gives the twin step a margin of its own, 10 ps in the grade:
+the sign-off has read a hold path at most 10 ps shorter than the ECO's
+extraction. G13 is R9's grade engine (G12's layout) with the ECO and final
+stages run again from its detailed routes, judged by ``signoff run
+signoff/nfa_engine-1100.toml --only timing`` with an ``--out`` of its own
+and by ``make GRADE=1100 check-flat-timing`` on that extraction with R9's
+grade tile.
+
+===============================  ========================  ========================
+Figure                           R9                        G13
+===============================  ========================  ========================
+Hold cells set faster by the     4 of 15                   10 of 15
+ECO
+Setup at SS, sign-off            +9.2 ps (``count[4]``)    +14.5 ps (the queue's
+                                                           output clock gate)
+Hold at FF, sign-off             +8.6 ps                   +8.6 ps
+Flat setup SS / hold FF          -4.4 / +8.6 ps            +7.4 / +8.6 ps
+Flow's final setup / hold        +16.6 / +9.0 ps           +28.0 / +9.0 ps
+Top cells, area                  15,898, 2,450.9 um2       15,898, 2,450.9 um2
+===============================  ========================  ========================
+
+G13 is no release run: its figures are not in ``runs/signoff.csv``, which
+keeps R9's, and its other own checks have not run on it.
 
 .. _g7-grade-signoff: g7-grade-signoff.rst
