@@ -12,24 +12,32 @@ the match merge and queue, APB configuration and memory BIST.
 ![Engine layout](doc/images/nfa_engine.png)
 
 The picture is the base engine of release run R7 (`make readme-picture`),
-whose layout R8 builds again byte for byte; the ECO engine differs from it
-in 14 signal nets.
+whose layout R8 and R9 build again byte for byte; the ECO engine differs
+from it in 14 signal nets.
 
-**Release 1.4 adds a 1.1 GHz speed grade and is the design and flow of
-commit a2761c3.** `make GRADE=1100` builds a second implementation of
-release 1.3's function closed at 909 ps (`flow/grade-1100.mk`,
-configurations `nfa_tile-1100` and `nfa_engine-1100`), beside the 1.0 GHz
-part, which stays as released. In its release run R8 all five
-configurations (tile, engine and ECO engine at 1.0 GHz, tile and engine of
-the grade) give SIGNOFF PASS with recorded figures: the 1.0 GHz part from a
-clean clone of commit 66357db and the grade from a clean clone of commit
-a2761c3, whose changes in between act only under the grade's settings. The
+**Release 1.4 adds a 1.1 GHz speed grade; its figures come from the release
+run R9 of commit c97d6db.** `make GRADE=1100` builds a second
+implementation of release 1.3's function closed at 909 ps
+(`flow/grade-1100.mk`, configurations `nfa_tile-1100` and
+`nfa_engine-1100`), beside the 1.0 GHz part, which stays as released. In
+R9 all five configurations (tile, engine and ECO engine at 1.0 GHz, tile
+and engine of the grade) give SIGNOFF PASS with recorded figures, from one
+clean clone of c97d6db; the machine ran out of memory twice under
+`make -j3 signoff`, and the three sign-offs that the kernel stopped were
+run again in the same clone by their recipes' commands (record R9). The
 1.0 GHz part's layouts, netlists and GDS (but for the GDS's time stamps)
-are byte for byte release 1.3's, rebuilt at both commits. Every own check
-of the 1.0 GHz part passes; two of the grade's fail (section below).
-Commit c905a40 after it changes the grade engine's `pclk` tree to cure one
-of them (run G11, SIGNOFF PASS outside a release run); the other commits after it
-hold documents, records, the excerpt script and the pin list's fail check.
+are byte for byte release 1.3's. Every own check of the 1.0 GHz part
+passes; of the grade's, flat timing misses by 4.4 ps on one path (section
+below).
+
+Commits after c97d6db: 737d538 records G12; b46e09a (the excerpt script)
+and 972d8a5 (the clock trunk's gated-net search as one procedure, the grade
+engine rebuilt byte for byte) change no layout; ca2a383 makes the ECO
+engine's sign-off wait for the base engine's, so that no more than two
+engine sign-offs run at once; a70d43f makes the read window check fail a
+run whose testbench fails; bc1d8fe changes the grade engine's routed ECO
+to close the flat miss (run G13, not a release run); the rest are
+documents and records.
 
 **Release 1.3** (commit 32d16bb, release run R7) is release 1.2's routed
 engine with one metal-only ECO, which adds `STATUS.HALT_SEEN` from spare
@@ -46,7 +54,8 @@ that evens out the engine's clock tree after it is built.
 ## Targets and results
 
 Every figure below comes from the release run R7 of release 1.3 unless its
-run says otherwise; R8 gave every one of them again, bench run times aside.
+run says otherwise; R8 and R9 gave every one of them again, bench run times
+aside.
 [runs/index.rst](runs/index.rst) describes each run, and
 [runs/release.rst](runs/release.rst) the release runs. In R7 the tile and
 the base engine give the same figures as in R6, bench run times aside.
@@ -91,34 +100,34 @@ sign-off of all three.
 ## 1.1 GHz speed grade
 
 The grade's targets are those of the 1.0 GHz part at a 909 ps clock. Its
-figures come from the release run R8 of commit a2761c3 (both levels'
-sign-off with `--record`, and the own checks `make -k GRADE=1100
-own-checks-grade` on their layouts); the 1.0 GHz column is R8's of commit
-66357db, equal to R7's.
+figures come from the release run R9 of commit c97d6db (both levels'
+sign-off with `--record`, and the own checks `make GRADE=1100
+own-checks-grade` on their layouts); the 1.0 GHz column is R9's, equal to
+R8's and R7's.
 
-| Target | Limit | 1.0 GHz part (R8, R7) | 1.1 GHz grade (R8) |
+| Target | Limit | 1.0 GHz part (R9, R8, R7) | 1.1 GHz grade (R9) |
 |---|---|---|---|
 | Core clock at SS, tile | slack 0 or more (grade tile: 15 ps for flat timing) | +18.0 ps at 1.0 ns | +24.9 ps at 909 ps |
-| Core clock at SS, engine | slack 0 or more | +27.2 ps | +45.6 ps (`m_axis_tready` to the queue's count) |
-| Hold at FF, tile / engine | slack 0 or more | +13.0 / +11.1 ps | +8.7 / +6.2 ps |
-| Flat timing over both levels | slack 0 or more | +11.2 ps SS, +5.8 ps hold FF | +24.9 ps SS, +6.5 ps hold FF |
-| Skew between `clk` register pairs | 100 ps (grade aim 85 ps at SS) | 97.9 ps SS, 69.5 ps FF | 86.9 ps setup, 86.1 ps hold at SS; 59.4 / 57.8 ps at FF |
-| Skew between `pclk` register pairs | 100 ps | 13.3 ps SS, 7.1 ps FF | **122.6 ps setup, 124.5 ps hold at SS** (69.2 / 70.9 ps at FF) |
-| Top registers' clock insertion, SS | none | 489 ps (flow) | 555.2 ps (sign-off) |
+| Core clock at SS, engine | slack 0 or more | +27.2 ps | +9.2 ps (`m_axis_tready` to the queue's `count[4]`) |
+| Hold at FF, tile / engine | slack 0 or more | +13.0 / +11.1 ps | +8.7 / +8.6 ps |
+| Flat timing over both levels | slack 0 or more | +11.2 ps SS, +5.8 ps hold FF | **-4.4 ps SS** (the same path), +8.6 ps hold FF |
+| Skew between `clk` register pairs | 100 ps (grade aim 85 ps at SS) | 97.9 ps SS, 69.5 ps FF | 90.6 ps setup, 86.2 ps hold at SS; 56.7 / 62.2 ps at FF |
+| Skew between `pclk` register pairs | 100 ps | 13.3 ps SS, 7.1 ps FF | 14.0 ps setup, 15.5 ps hold at SS (10.4 / 11.5 ps at FF) |
+| Top registers' clock insertion, SS | none | 489 ps (flow) | 559.8 ps (sign-off) |
 | Clock slew at TT | 60 ps | met | 35.9 ps |
-| SLVT share, tile / engine / all levels | 28% | 0% | 5.7% / 0.9% / 5.4% (LVT 10.8% / 20.2%) |
+| SLVT share, tile / engine / all levels | 28% | 0% | 5.7% / 2.1% / 5.5% (LVT 10.8% / 22.4%) |
 | Tile IR drop, own share | 0.8% | VDD 0.21%, VSS 0.20% | VDD 0.23% (1.62 mV), VSS 0.23% (1.59 mV) |
-| Engine IR drop, own share | 1.6% | VSS 1.15%, VDD 0.85% | VSS 1.19% (8.30 mV), VDD 0.93% (6.53 mV) |
+| Engine IR drop, own share | 1.6% | VSS 1.15%, VDD 0.85% | VSS 1.21% (8.45 mV), VDD 0.93% (6.54 mV) |
 | IR drop per placement | 2.4% | 1.02% (tile 6, VSS) | 1.18% (tile 6, VSS, 8.27 mV) |
 | SRAM power as counted | 2.2 mW in the grade | 2.82 to 2.85 mW | 3.09 mW each |
-| Power at the virus (TT) | none | 8.42 mW a tile, 94.8 mW the engine | 9.97 mW a tile, 110.7 mW the engine, at 908 ps |
+| Power at the virus (TT) | none | 8.42 mW a tile, 94.8 mW the engine | 9.97 mW a tile, 110.6 mW the engine, at 908 ps |
 | Mutants caught, coverage of the engine | 70%, 90% | 96.7% and 95%, 99.1% | 96.7% and 95%, 99.1% |
-| Bench clock of every run | 908 ps | \- | 194 of 194 runs of the tile and 183 of 183 of the engine at 0.908 ns |
+| Bench clock of every run | 908 ps | \- | 205 of 205 runs of the tile and 183 of 183 of the engine at 0.908 ns |
 | Scan shift, control outputs after reset | every chain, no X | 20 chains, 367 samples | 4 and 20 chains, 367 samples |
 | Tile utilization as synthesized | 52% (band 51 to 53%) | 52.3% | 52.3% in the kept outline (synthesized at 1000 ps) |
-| Outlines, pins, grid, macro places, spares as in 1.0 GHz | the same | \- | the same but **one spare flop's size** (`spare_halt_0_flop1` SDFHx2 for SDFHx1) |
-| Tile / top cells | none | 29,207 / 13,189 | 29,562 / 15,776 |
-| Tile models against flat timing | 10 ps | 2.0 ps | 0.5 ps at most on paths across the tile boundary (`make handoff`) |
+| Outlines, pins, grid, macro places, spares as in 1.0 GHz | the same | \- | the same, all 195 and 330 spare cells included |
+| Tile / top cells | none | 29,207 / 13,189 | 29,562 / 15,898 |
+| Tile models against flat timing | 10 ps | 2.0 ps | 1.9 ps at most on paths across the tile boundary (`make handoff`) |
 
 The mutants drawn by the sign-off command are caught as below. The
 survivors of the engine and the reason why no test catches each are written
@@ -134,7 +143,7 @@ in [signoff/nfa_engine.toml](signoff/nfa_engine.toml).
 
 Closed in release 1.4, the 1.1 GHz grade:
 
-- Both levels of the grade with SIGNOFF PASS in R8, recorded in
+- Both levels of the grade with SIGNOFF PASS in R9, recorded in
   [runs/signoff.csv](runs/signoff.csv); the grade engine's `levels` check
   reads `nfa_tile-1100`'s report and its timing, GDS merge and power the
   grade tile's views.
@@ -143,40 +152,46 @@ Closed in release 1.4, the 1.1 GHz grade:
   run and in the power workload, constraints that take `clk`'s period from
   the mode, and `make signoff`, `make ci` and `make handoff` extended to the
   grade.
-- The 1.0 GHz part as released: R8 rebuilt and signed it off again, byte
-  for byte release 1.3's at commits 66357db and a2761c3.
+- The 1.0 GHz part as released: R9 rebuilt and signed it off again, byte
+  for byte release 1.3's.
 - Closure at 909 ps: a threshold-voltage stage by slack with hold repair
   after it; buffers at every SRAM read pin; the tile synthesized at 1000 ps
   to keep the 52% target in the kept outline; an engine clock trunk with a
-  register tree per tile region (clk pair skew 86.9 ps at SS, 97.9 ps in
-  R7); the engine's pins placed from the 1.0 GHz floorplan's list; and a
-  routed ECO that sets near-critical cells, hold cells among them, to
-  faster twins (records G0 to G10, T8).
+  register tree per tile region (clk pair skew 90.6 ps at SS, 97.9 ps in
+  R7); `pclk`'s gated trees built before its own (pair skew 14.0 ps at SS,
+  122.6 ps in R8); the engine's pins placed from the 1.0 GHz floorplan's
+  list; spare flops kept at their size through every repair (all 195 spare
+  cells as in 1.0 GHz, one resized in R8); and a routed ECO that sets
+  near-critical cells, hold cells among them, to faster twins (records G0
+  to G12, T8).
 - Own checks of the grade, each seen to fail on a case in `tests/cases/`:
   `check-bench-clock`, `check-grade-floorplan`, and `check-pin-list-fails`
   for the floorplan's pin list.
 
-Open in release 1.4, the 1.1 GHz grade (the first two also in
+Open in release 1.4, the 1.1 GHz grade (the first also in
 [signoff/pending](signoff/pending), the others weaknesses with no failing
 check):
 
-- `grade-pclk-skew`: flat timing finds 122.6 ps of skew between `pclk`
-  register pairs at SS against 100 ps (R8): the tree builder was given
-  `pclk` and the APB hold gate's net in one list and left the gated branch
-  unbalanced (86.2 to 204.3 ps). Commit c905a40 builds the gated
-  trees first and `pclk`'s own after, balanced against them; its layout G11
-  reads 14.8 ps at SS (flat setup +20.3 ps, hold +2.9 ps at FF) and gives
-  SIGNOFF PASS (setup +27.6 ps, hold +2.8 ps), but it is no release run and
-  its other own checks have not run, so the release layout keeps R8's miss.
-- `grade-spare-cell`: the placement repair sized the spare flop
-  `spare_halt_0_flop1` up from SDFHx1 to SDFHx2, so the grade's spare
-  islands differ from the 1.0 GHz engine's in one of 195 cells.
-- Clock insertion at SS is not lower than release 1.3's (555.2 ps in R8's
+- `grade-flat-setup`: flat timing over both levels reads `m_axis_tready`
+  to the match queue's `count[4]` at -4.4 ps at SS (R9), where the grade
+  engine's sign-off reads +9.2 ps: the flat check refers the input's 550 ps
+  budget to the mean `clk` arrival over both levels' registers, 7.3 ps
+  later than over the top's, and reads the path 6.5 ps longer; the path
+  keeps an RVT hold cell of 33.7 ps that the routed ECO left for
+  `m_axis_tready`'s hold at FF. Commit bc1d8fe lets such hold cells take a
+  faster twin down to 10 ps of hold: its layout G13 reads +14.5 ps in the
+  sign-off's timing and +7.4 ps flat at SS, hold +8.6 ps at FF, but it is
+  no release run.
+- Clock insertion at SS is not lower than release 1.3's (559.8 ps in R9's
   sign-off against 489 ps in R7's flow): every register waits for tile 7's
-  pin plus the tile's own 154 ps. The `clk` pair skew at SS, 86.9 ps, is
-  under 100 ps but 1.9 ps over the grade's aim of 85 ps.
-- Hold at FF is +6.2 ps in the grade's engine and +6.5 ps flat, against
-  +11.1 and +5.8 ps in the 1.0 GHz part: met, with little margin.
+  pin plus the tile's own 154 ps. The `clk` pair skew at SS, 90.6 ps, is
+  under 100 ps but 5.6 ps over the grade's aim of 85 ps (86.9 ps in R8).
+- The match queue's registers, on the corner tap, see their clock 84 ps
+  before the mean arrival at SS (516 against 600 ps) and 52 ps after it at
+  FF (366 against 313 ps), so the stream input's paths into the queue need
+  hold cells at FF that cost setup at SS.
+- Hold at FF is +8.6 ps in the grade's engine and flat, against +11.1 and
+  +5.8 ps in the 1.0 GHz part: met, with little margin.
 
 Closed in release 1.3:
 
@@ -244,10 +259,10 @@ Closed in release 1.2 and signed off again in R7:
 Open, each in [signoff/pending](signoff/pending) or below:
 
 - The testbench's eleven runs take 38.9 to 140 s together in the sign-off's
-  simulator, depending on machine load, against the 40 s aim: 90.9 s in
-  the tile's, 112.6 s in the engine's and 129.7 s in the ECO engine's
-  sign-off of R8, and 123.7 s and 132.6 s in the grade's, all sharing one
-  machine (`bench-run-time`). About a third of the
+  simulator, depending on machine load, against the 40 s aim: 87.3 s in
+  the tile's, 71.4 s in the engine's and 132.3 s in the ECO engine's
+  sign-off of R9, and 82.1 s and 79.4 s in the grade's, up to three sharing
+  one machine (`bench-run-time`). About a third of the
   cycles are configuration, at about 17.8 clock cycles a word in the frozen
   RTL's request handshake.
 - Weaknesses, none of them a failing check: the skew between register pairs
@@ -289,7 +304,10 @@ both levels and of the ECO engine and the project's own checks
 hand-off views in `build/handoff/` from the signed-off layouts.
 `make GRADE=1100` builds the 1.1 GHz grade into `build/nfa_tile-1100/` and
 `build/nfa_engine-1100/`, `make signoff` signs it off beside the 1.0 GHz
-part and runs its own checks (`make GRADE=1100 own-checks-grade`),
+part and runs its own checks (`make GRADE=1100 own-checks-grade`); under
+`make -j3 signoff` the two parts are signed off side by side, with the base
+engine's own checks beside the ECO engine's sign-off and never more than two
+engine sign-offs at once,
 `make handoff` also builds its views in `build/handoff-1100/`, and
 `make ci` also runs the grade's testbench runs and checks their clock.
 
