@@ -166,7 +166,10 @@ Closed in release 1.4, the 1.1 GHz grade:
   to G12, T8).
 - Own checks of the grade, each seen to fail on a case in `tests/cases/`:
   `check-bench-clock`, `check-grade-floorplan`, and `check-pin-list-fails`
-  for the floorplan's pin list.
+  for the floorplan's pin list. After R9 the read window check of both
+  parts also fails a run whose testbench fails while its monitor passes
+  (`check-read-window-bench-fails`); every run of R9's read windows passed
+  its testbench.
 
 Open in release 1.4, the 1.1 GHz grade (the first also in
 [signoff/pending](signoff/pending), the others weaknesses with no failing
