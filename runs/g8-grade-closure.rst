@@ -257,7 +257,14 @@ Flow's final setup / hold        +16.6 / +9.0 ps           +28.0 / +9.0 ps
 Top cells, area                  15,898, 2,450.9 um2       15,898, 2,450.9 um2
 ===============================  ========================  ========================
 
-G13 is no release run: its figures are not in ``runs/signoff.csv``, which
-keeps R9's, and its other own checks have not run on it.
+A whole sign-off of G13 (``signoff run signoff/nfa_engine-1100.toml
+--record`` in the trial's own build folder) passed 28 checks, DRC, LVS,
+equivalence, mutants and coverage among them, and failed ``levels``: the
+folder's grade-tile report had judged another copy of the same tile's GDS,
+whose time stamps differ ("no run of its own has judged this GDS"). Without
+a passing tile report the tiles' power is not counted, so that run's power
+(30.9 mW) and IR drop are not valid figures. G13 is no release run: its
+figures are not in ``runs/signoff.csv``, which keeps R9's, and its own
+checks other than flat timing have not run on it.
 
 .. _g7-grade-signoff: g7-grade-signoff.rst
