@@ -63,7 +63,8 @@ in every repair, judged by a timing-only sign-off. R9 is the release run
 of release 1.4: all five configurations from one clean clone of c97d6db.
 G13 is R9's grade engine rebuilt from its detailed routes with faster
 hold cells in the routed ECO, judged by a timing-only sign-off and flat
-timing.
+timing; its whole sign-off in the trial's folder failed only ``levels``, on
+that folder's tile report.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
