@@ -615,3 +615,10 @@ exits 0 after a testbench failure. Those logs were removed, and both parts'
 read window and RTL control outputs ran again as their recipes give them;
 every run of both passes its testbench (1.0 GHz part: 346 captures). The
 check's weakness is mended in commit a70d43f, with a case that fails.
+
+``.ci/run`` on a clean clone of commit ca2a383 passed its three steps
+(ci-function, ci-flow, ci-early) in 2 hours 14 minutes, at a lower
+priority beside R9's last sign-offs and the trial G13; a first CI run
+beside R9 was stopped by hand after the first out-of-memory stop. The
+commits after ca2a383 change the read window check and the grade's routed
+ECO, which CI does not run, and documents and records.
