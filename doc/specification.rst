@@ -1439,7 +1439,8 @@ ECO's 15 ps hold margin here, and with it an RVT hold cell on the path
 below). On ``m_axis_tready`` into the
 match queue's count, whose register is clocked about 55 ps after the input's
 reference register at FF, two such cells are needed for hold and took 74 ps
-of the path at SS as RVT. Setup repair removes no buffers in the grade, so
+of the path at SS as RVT (run G9; 51.8 ps, one of them SLVT, in release run
+R9). Setup repair removes no buffers in the grade, so
 that every port keeps its buffer.
 
 Clock tree
