@@ -583,7 +583,10 @@ the core side ignores a request until it has seen the request low, and after
 an APB reset the ``pclk`` side issues no request until it sees the acknowledge
 low. An access whose acknowledge reaches the ``pclk`` side before the core
 reset does completes normally. Otherwise it completes with ``apb_pslverr``,
-and which of the two happens is free. The testbench applies exactly 50 ns.
+and which of the two happens is free. The testbench applies exactly 50 ns,
+and ``+test=both_resets`` asserts the core reset, the APB reset and both
+together in every ``clk`` cycle of a core-side write, from its setup cycle to
+past its completion.
 
 Scan
 ~~~~

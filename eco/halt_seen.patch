@@ -104,7 +104,7 @@ index 40bc949..075ec31 100644
    // configuration are in use, since a packet may still be open.
    assign pause = (state == WAIT) | bist_running;
 diff --git a/tb/nfa_engine_tb.sv b/tb/nfa_engine_tb.sv
-index 2f11d79..08a409f 100644
+index 6edcfdf..fb71f7c 100644
 --- a/tb/nfa_engine_tb.sv
 +++ b/tb/nfa_engine_tb.sv
 @@ -225,6 +225,12 @@ module nfa_engine_tb;
@@ -345,7 +345,7 @@ index 2f11d79..08a409f 100644
        fail($sformatf("STATUS %h after core reset", data));
      if (result.error)
        start_engine();
-@@ -2268,6 +2453,10 @@ module nfa_engine_tb;
+@@ -2267,6 +2452,10 @@ module nfa_engine_tb;
      flow_frontier        = FLOW_ALL;
      flow_quiet           = 0;
      flow_checks          = 0;
@@ -356,7 +356,7 @@ index 2f11d79..08a409f 100644
      for (int t = 0; t < TILES; t++)
        tile_due[t] = 0;
      forget_classes();
-@@ -2330,6 +2519,7 @@ module nfa_engine_tb;
+@@ -2329,6 +2518,7 @@ module nfa_engine_tb;
                         expected[t].size(), t, event_text(expected[t][0].match)));
  
      note($sformatf("%0d events, %0d cycles, %0d with an event due", events_received, cycle, flow_checks));

@@ -2061,11 +2061,10 @@ module nfa_engine_tb;
     model.write_tile_word(1, 12'h0F0, state_word(3));
     note($sformatf("core-side write takes %0d clk cycles", access_cycles));
 
-    // every third clk cycle for the core reset, each pclk cycle at least
-    // once for the others
+    // each kind in every clk cycle, from the setup cycle to past completion
     pclk_normal();
     for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset <= access_cycles + 2; offset += (kind == 0) ? 3 : 7)
+      for (int offset = 0; offset <= access_cycles + 2; offset++)
         sweep_point(kind, offset, 12'h0F0 + 12'(offset % 8));
 
     // both resets together in traffic, then matching as before
