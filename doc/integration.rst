@@ -39,8 +39,8 @@ Netlist        ``build/handoff/LEVEL/LEVEL.v``                       final netli
 SPEF           ``build/handoff/LEVEL/LEVEL_CORNER.spef``             the sign-off's extraction of each corner
 SDC            ``build/handoff/LEVEL/LEVEL_MODE.sdc``                constraints in numbers, MODE is ``func`` or ``shift``
 Pin order      ``build/handoff/LEVEL/LEVEL_pins.csv``                pin, direction, edge, layer, position, clock, budget
-Pin tables     ``build/handoff/pin_order.rst``                       the tables of section 10, generated
-Model check    ``build/handoff/model_timing.rpt``                    tile models against flat timing (section 11)
+Pin tables     ``build/handoff/pin_order.rst``                       the tables of section 11, generated
+Model check    ``build/handoff/model_timing.rpt``                    tile models against flat timing (section 12)
 IR maps        ``build/handoff/nfa_engine/ir/``                      static drop per placement and of the top
 =============  ====================================================  ==================================================
 
@@ -413,7 +413,7 @@ into the match queue's count, which the engine's own timing view meets by
 9.2 ps; an integrator who budgets ``m_axis_tready`` against the mean clock
 arrival over both levels should allow for it until a later release closes
 it. The grade's tile
-models are compared with flat timing on the grade's engine as in section 11,
+models are compared with flat timing on the grade's engine as in section 12,
 in ``build/handoff-1100/model_timing.rpt``.
 
 -------------------------------

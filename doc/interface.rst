@@ -86,6 +86,10 @@ The byte stream is an AXI4-Stream without ``tstrb``, ``tid``, ``tdest`` or
   core is out of reset, the two-beat buffer has room, and either
   ``CTRL.ENABLE`` is 1 or a packet is in progress (a beat of it has been taken
   but not its ``tlast`` beat).
+* A beat leaves the buffer at the edge that issues its last used byte, or,
+  for a beat without a used byte, at the first edge without a halt at which
+  it is the oldest beat in the buffer. ``s_axis_tready`` shows the room after
+  that edge.
 
 Clearing ``CTRL.ENABLE`` takes effect at the next packet boundary. Beats of a
 packet in progress are taken up to and including its ``tlast`` beat, and
@@ -155,11 +159,12 @@ of its first byte, the same event leaves after 10 edges, which is the figure
 
 Each event has a due cycle, and the events of one tile are due one per cycle.
 The first event of a byte in a tile is due after the ninth edge after the
-byte's issue, or one cycle after the tile's previous event is due if that is
-later, and each further event of the byte in that tile is due one cycle after
-the one before it. While ``m_axis_tready`` is held at 1 and the halt
-(``STATUS.HALT``) is not asserted, ``m_axis_tvalid`` is 1 in every cycle in
-which more events are due than have been taken. The event buffers, the merge
+byte's issue, plus one edge for each edge from its issue to its update at
+which the halt is asserted, or one cycle after the tile's previous event is
+due if that is later, and each further event of the byte in that tile is due
+one cycle after the one before it. In every cycle in which ``m_axis_tready``
+is 1 and the halt (``STATUS.HALT``) is not asserted, ``m_axis_tvalid`` is 1
+if more events are due than have been taken. The event buffers, the merge
 and the match queue therefore leave no cycle of the match stream unused while
 an event is due.
 
@@ -171,7 +176,9 @@ Clocks and resets
 resets are asynchronous at the pins and are synchronized inside, so they take
 effect, and end, within 3 cycles of the clock they reset. Each must be held
 low for at least 50 ns with both clocks running, as derived in the
-Snaefell-NFA Specification, section 5.3.
+Snaefell-NFA Specification, section 5.3. Outside the resets either clock may
+be stopped. Its domain holds its state, and a core-side transfer completes
+only while both run.
 
 What each reset does at the ports is listed below. The tile configuration and
 the class memories have no reset and keep their contents through either reset.
@@ -222,7 +229,9 @@ The register map is listed below, in byte addresses. An unmapped or
 unaligned address completes with ``apb_pslverr`` and has no effect, and so
 does an access in the wrong direction (a read of ``BIST``, ``CLASS_ALL`` or
 ``TILE_ALL``, or a write to ``ID``, ``PSTATUS`` or ``STATUS``). The ``pclk``
-side answers these itself, without a request to the core.
+side answers these itself in the first access cycle, without a request to
+the core, and so it answers a core-side access while ``PSTATUS.CORE_RESET``
+reads 1.
 
 ==================================  =================  ======  ======  ===========================================
 Address                             Name               Domain  Access  Content
@@ -280,9 +289,11 @@ stage, the class registers, the update stage and the halt, so it reads 1
 until the last byte of the packet in progress has passed its accept snapshot.
 The converter issues no
 byte during a ``CLASS``, ``CLASS_ALL``, ``TILE`` or ``TILE_ALL`` access that
-is served, nor while BIST runs. BIST takes about 10 x 256 ``clk`` cycles, ten
-operations on each of the 256 words of every SRAM, and leaves every word of a
-good SRAM at 0.
+is served, nor while BIST runs. BIST performs 2,560 operations, one a cycle,
+ten on each of the 256 words of every SRAM, and two cycles of compare follow.
+``STATUS.BIST_RUNNING`` therefore reads 1 for the 2,562 ``clk`` cycles after
+the cycle that serves the start, and ``BIST_DONE`` is 1 after them. BIST
+leaves every word of a good SRAM at 0.
 
 ``STATUS.HALT_SEEN`` is added in release 1.3, and earlier releases read 0 in
 bit 5. The halt is not seen at the ports, and ``STATUS.HALT`` shows it only
@@ -323,7 +334,8 @@ or resource is listed below. Where the order is free, the table says so.
 |                                        | changes nothing.                                               |
 +----------------------------------------+----------------------------------------------------------------+
 | ``BIST`` written with bit 0 = 0        | Completes without error and has no effect, whatever the state  |
-|                                        | of the engine or BIST.                                         |
+|                                        | of the engine or BIST, unless the core is in reset (row        |
+|                                        | below).                                                        |
 +----------------------------------------+----------------------------------------------------------------+
 | ``CTRL.ENABLE`` = 0 written while a    | Completes without error. Beats of the packet are accepted and  |
 | packet is in progress                  | scanned up to and including its ``tlast`` beat, and            |
@@ -523,7 +535,7 @@ Other addresses read 0 and ignore writes, and unused bits of a word read 0.
 0x800 + l              [24:16]  destination     262 and above drive no state
 0x800 + l              [31]     enable          the link is used
 0x810 + u, u = 0 to 3  [8:0]    source S        repetition source, 262 and above are never active
-0x810 + u              [24:16]  destination D   state that receives the repeat term
+0x810 + u              [24:16]  destination D   state that receives the repeat term, 262 and above drive no state
 0x810 + u              [31]     enable          the unit is used
 0x818 + u, u = 0 to 3  [7:0]    m               lower bound of the run, at least 1
 0x818 + u              [15:8]   n               upper bound of the run

@@ -45,9 +45,12 @@ byte for byte as in R6, with the same figures, so the figures of this
 document that name R6 hold for release 1.3's base levels as well; those of
 the ECO engine are given in section 9.2.
 
-A 1.1 GHz speed grade of release 1.3's function, to be release 1.4, is
-described in section 10. Its tile is signed off and its engine is not yet,
-so release 1.4 is open, and the 1.0 GHz part stays as released.
+Release 1.4 adds a 1.1 GHz speed grade of release 1.3's function, described
+in section 10, and keeps the 1.0 GHz part as released. In its release run R9
+(commit c97d6db) all five configurations, the tile, engine and ECO engine at
+1.0 GHz and both levels of the grade, give SIGNOFF PASS. Of the grade's own
+checks, flat timing over both levels misses by 4.4 ps on one path (section
+10.5).
 
 Data flow
 ~~~~~~~~~
@@ -754,21 +757,21 @@ utilization is set low because the class selects and follow-link sources are
 wire-bound across the whole tile. The plan estimated 4,530 um2 of cells and
 an outline of 132 x 66 um. The outline was sized from the first synthesis
 instead, whose 3,598 um2 of cells, with the swap to scan flops, fill 52.3% of
-the core. The tile as built is listed below.
+the core. The tile as built in the release run R7 is listed below.
 
-=============================================  ================================  =================================
+=============================================  ================================  ===================================
 Item                                           Value                             Source
-=============================================  ================================  =================================
-Die                                            126.144 x 62.640 um, 7,901.7 um2  routed tile
-Core, 1.08 um inside the die                   123.984 x 60.480 um, 7,498.6 um2  routed tile
+=============================================  ================================  ===================================
+Die                                            127.872 x 62.640 um, 8,009.9 um2  routed tile
+Core, 1.08 um inside the die                   125.712 x 60.480 um, 7,603.1 um2  routed tile
 Utilization at the floorplan                   52.3%                             synthesis area with the scan swap
-Placed cells                                   28,506, 4,306.5 um2               sign-off of the routed tile
-Utilization after clock tree, repair and taps  57.4%                             sign-off of the routed tile
-Cells on SLVT                                  0%                                sign-off of the routed tile
-Cells on LVT                                   3.7%                              sign-off of the routed tile
-=============================================  ================================  =================================
+Placed cells                                   29,207, 4,417.1 um2               sign-off of the routed tile
+Utilization after clock tree, repair and taps  58.5%                             sign-off of the routed tile
+Cells on SLVT                                  0%                                own check of the threshold voltages
+Cells on LVT                                   5.2%                              own check of the threshold voltages
+=============================================  ================================  ===================================
 
-The clock tree, repair and taps account for the growth from 52.3% to 57.4%.
+The clock tree, repair and taps account for the growth from 52.3% to 58.5%.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -1152,17 +1155,17 @@ in these channels had drawn their current along up to 4 um of M1 and M2
 rail. The pairs are laid after the clock tree, before global routing, so
 that they change only the routing.
 
-The results are listed below. The drop per placement is the project's own
-check (``check-ir-maps``).
+The results of the release run R7 are listed below. The drop per placement
+is the project's own check (``check-ir-maps``).
 
 ====================================  ========================================  ===================================
 Figure                                Value                                     Source
 ====================================  ========================================  ===================================
-Tile power under the virus, TT        8.59 mW                                   sign-off of the routed tile
-Tile drop, share 0.8%                 VSS 0.27% (1.87 mV), VDD 0.19% (1.32 mV)  sign-off of the routed tile
-Engine power under the virus, TT      96.1 mW with its tiles and SRAMs          sign-off of the routed engine
-Engine drop, share 1.6%               VSS 1.06% (7.42 mV), VDD 0.85% (5.93 mV)  sign-off of the routed engine
-Worst drop per placement, both added  1.03% (7.18 mV), limit 2.4%               own check of the drop per placement
+Tile power under the virus, TT        8.42 mW                                   sign-off of the routed tile
+Tile drop, share 0.8%                 VDD 0.21% (1.45 mV), VSS 0.20% (1.38 mV)  sign-off of the routed tile
+Engine power under the virus, TT      94.8 mW with its tiles and SRAMs          sign-off of the routed engine
+Engine drop, share 1.6%               VSS 1.15% (8.06 mV), VDD 0.85% (5.95 mV)  sign-off of the routed engine
+Worst drop per placement, both added  1.02% (tile 6, VSS, 7.13 mV), limit 2.4%  own check of the drop per placement
 SRAM power as counted                 2.82 to 2.85 mW each                      own check of the drop per placement
 ====================================  ========================================  ===================================
 
