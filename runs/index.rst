@@ -64,7 +64,9 @@ of release 1.4: all five configurations from one clean clone of c97d6db.
 G13 is R9's grade engine rebuilt from its detailed routes with faster
 hold cells in the routed ECO, judged by a timing-only sign-off and flat
 timing; its whole sign-off in the trial's folder failed only ``levels``, on
-that folder's tile report.
+that folder's tile report. R10 is the release run of release 1.4 with the
+testbench's full reset sweep: all five configurations from one clean clone
+of a4d1d71, with G13's grade engine.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -135,6 +137,11 @@ R9      ECO engine  sign-off PASS    c97d6db   +27.2     0         +11.1     0  
 R9      grade tile  sign-off PASS    c97d6db   +24.9     0         +8.7      0      4,443.1    `release`_
 R9      grade eng.  sign-off PASS    c97d6db   +9.2      0         +8.6      0      2,450.9    `release`_
 G13     nfa_engine  timing only      bc1d8fe   +14.5     0         +8.6      \-     2,450.9    `g8-grade-closure`_
+R10     nfa_tile    sign-off PASS    a4d1d71   +18.0     0         +13.0     0      4,417.1    `release`_
+R10     nfa_engine  sign-off PASS    a4d1d71   +27.2     0         +11.1     0      2,233.3    `release`_
+R10     ECO engine  sign-off PASS    a4d1d71   +27.2     0         +11.1     0      2,233.3    `release`_
+R10     grade tile  sign-off PASS    a4d1d71   +24.9     0         +8.7      0      4,443.1    `release`_
+R10     grade eng.  sign-off PASS    a4d1d71   +14.5     0         +8.6      0      2,450.9    `release`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst

@@ -1,11 +1,11 @@
 ..
    ---------------------------------------------------------------------------
-   release.rst: release runs R1 to R8
+   release.rst: release runs R1 to R10
    ---------------------------------------------------------------------------
 
-===========================
-R1 to R8: Release runs
-===========================
+============================
+R1 to R10: Release runs
+============================
 
 A release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
 of one commit, into an empty build folder: both levels are built from the
@@ -622,3 +622,91 @@ priority beside R9's last sign-offs and the trial G13; a first CI run
 beside R9 was stopped by hand after the first out-of-memory stop. The
 commits after ca2a383 change the read window check and the grade's routed
 ECO, which CI does not run, and documents and records.
+
+
+10 R10, commit a4d1d71: release 1.4
+===================================
+
+R10 signs off all five configurations from one clean clone of commit
+a4d1d71, beside a copy of the locked limits, into an empty build folder on
+a new machine, with ``make -j3 signoff SIGNOFF_FLAGS=--record`` started at
+23:58. It ran through without a stop in 2 hours 18 minutes, own checks of
+both parts included, and ``make -j3 handoff`` followed. Against R9 it
+carries the testbench's reset sweep over every ``clk`` cycle of a
+core-side write (commit a4d1d71) and the grade engine's routed ECO with
+faster hold cells (commit bc1d8fe, the layout of G13).
+
+.. code-block:: text
+
+   SIGNOFF PASS nfa_tile: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine: 29 passed; not applicable: frozen, antenna,
+         rebuilt, faults, record
+   SIGNOFF PASS nfa_engine-halt_seen: 30 passed; not applicable: antenna,
+         rebuilt, faults, record
+   SIGNOFF PASS nfa_tile-1100: 28 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, record
+   SIGNOFF PASS nfa_engine-1100: 29 passed; not applicable: frozen,
+         antenna, rebuilt, faults, record
+
+R9's build folder is not on this machine, so no file was compared byte for
+byte with R9's. The excerpts of ``runs/excerpts`` were written again from
+R10 and compared line by line with R9's: those of the 1.0 GHz part and of
+the grade tile are R9's in every line but the bench's run time and longest
+run and the read window's captures in ``+test=both_resets``, down to the
+slacks, the IR drops and their worst nodes and the wire lengths per layer.
+
+The sweep runs in every bench of the five sign-offs, on the RTL, the
+synthesized and final netlists and the mutants. ``+test=both_resets`` now
+asserts each of the three reset kinds in each of the 73 ``clk`` cycles from
+the write's setup cycle to past its completion (219 sweep points, 47
+before), and takes 36,811 cycles (14,784 in R9; 42,138 at the grade's
+908 ps bench clock). Every run passed. The eleven runs took 60.6 to 65.9 s
+of the simulator's time in the five sign-offs, against the aim of 40 s
+(``bench-run-time``). The read window saw 364 captures in that run (79 in
+R9), 631 in all (346), and 392 at the grade's clock (659 in all).
+
+===========================================  =====================  =====================
+Figure                                       1.1 GHz grade, R9      1.1 GHz grade, R10
+===========================================  =====================  =====================
+Engine setup at SS, hold at FF               +9.2 / +8.6 ps         +14.5 / +8.6 ps
+Engine setup at TT and FF                    +95.0 / +143.8 ps      +101.7 / +147.7 ps
+Worst engine setup path                      ``m_axis_tready`` to   ``m_axis_tready`` to
+                                             ``count[4]``           the queue's output
+                                                                    clock gate
+Flat setup at SS, hold at FF                 **-4.4** / +8.6 ps     +7.4 / +8.6 ps
+Flat setup at FF                             +139.5 ps              +143.8 ps
+Skew of clk register pairs, SS               90.6 / 86.2 ps         90.6 / 86.2 ps
+(setup / hold)
+Skew of pclk register pairs, SS              14.0 / 15.5 ps         14.0 / 15.5 ps
+SLVT cells of the top, share                 331, 2.1%              339, 2.1%
+Engine IR drop, VSS / VDD                    1.21% / 0.93%          1.21% / 0.93%
+Power at the virus, engine                   110.6 mW               110.6 mW
+Top cells, cell area                         15,898, 2,450.9 um2    15,898, 2,450.9 um2
+===========================================  =====================  =====================
+
+The grade's own checks all pass. Flat timing reads +7.4 ps at SS and +8.6
+ps of hold at FF, so R9's miss (``grade-flat-setup``) is closed: the routed
+ECO lets the stream input's hold cells take a faster twin down to 10 ps of
+hold, and the grade engine gives G13's timing figures. The other own checks
+give R9's figures: the read-data margin +203.5 ps, IR per placement 1.18%
+at worst (tile 6, VSS, 8.27 mV), SRAMs 3.09 mW each, scan shift through the
+4 and 20 chains, 367 samples with known control outputs on the RTL and the
+netlist, every run at the 908 ps bench clock (205 of 205 of the tile, 183
+of 183 of the engine), and the floorplan, pins, supply wires and all 195
+and 330 spare cells as in the 1.0 GHz part. The 1.0 GHz part's own checks
+give R9's figures (flat +11.2 / +5.8 ps, ECO engine +9.3 / +6.5 ps,
+read-data margin +223.1 and +198.3 ps, IR per placement 1.02%).
+
+``make handoff`` built the views of all three 1.0 GHz levels and of the
+grade. The tile models agree with flat timing within 2.0 ps on the 1.0 GHz
+engine and 1.9 ps on the grade's, on every path across the tile boundary.
+The grade's report lists a worst setup path over all paths that differs by
+10.2 ps at SS: with the models it is the stream input into the queue's
+output clock gate (21.1 ps), and flat it is a state update inside tile 2
+(10.9 ps), two different paths that the report lists for information.
+
+``.ci/run`` on a clean clone of commit a4d1d71 passed its three steps
+(ci-function, ci-flow, ci-early) in 34 minutes, at a lower priority while
+R10 built its layouts. The commits after a4d1d71 change documents and
+records only.

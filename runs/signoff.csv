@@ -32,8 +32,8 @@ nfa_engine-1100,hold_slack_ns,0.008607
 nfa_engine-1100,max_delays_ns,1.909
 nfa_engine-1100,multicycles,3
 nfa_engine-1100,period_ns,0.909
-nfa_engine-1100,power_mw,110.601
-nfa_engine-1100,setup_slack_ns,0.009215
+nfa_engine-1100,power_mw,110.602
+nfa_engine-1100,setup_slack_ns,0.014541
 nfa_engine-1100,synth_cells,8333
 nfa_engine-1100,timed_endpoints,16552
 nfa_engine-1100,wire_length_um,460844
