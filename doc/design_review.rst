@@ -207,7 +207,7 @@ corrected for each. The runs named are those of the grade's records.
 | No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by                         |
 +======+==========================================+==========+==========================================+====================================+
 | 18   | The settings shared by both engines      | high     | Every path to the tile's views, GDS and  | The grade engine's sign-off in the |
-|      | named the 1.0 GHz tile's views, GDS and  |          | report is set in each engine             | release run R9: its levels check   |
+|      | named the 1.0 GHz tile's views, GDS and  |          | report is set in each engine             | release run R10: its levels check  |
 |      | passing report. Included settings cannot |          | configuration, and the grade's names the | reads nfa_tile-1100's report, and  |
 |      | override each other, so the grade's      |          | grade's tile. The settings shared by     | its GDS merge, power and timing    |
 |      | engine would be timed, merged and        |          | both engines name no tile.               | read the grade tile's views.       |
@@ -218,13 +218,13 @@ corrected for each. The runs named are those of the grade's records.
 | 19   | The design descriptions gave clk at 1.0  | medium   | Make writes the grade's design           | check-bench-clock on both levels'  |
 |      | ns and no run set the testbench's clock, |          | descriptions with clk at 0.909 ns and    | sign-off, ci-function-grade, and   |
 |      | and the power workload was fixed in the  |          | +period_ns=0.908 on every run, and the   | the grade's power and IR against   |
-|      | configuration, so the grade's testbench, |          | power workload carries the same          | release 1.3 (release run R9).      |
+|      | configuration, so the grade's testbench, |          | power workload carries the same          | release 1.3 (release run R10).     |
 |      | gate simulations and power ran at 1.0    |          | argument.                                |                                    |
 |      | ns.                                      |          |                                          |                                    |
 +------+------------------------------------------+----------+------------------------------------------+------------------------------------+
 | 20   | At 909 ps the tile's own +18.0 ps        | medium   | The grade's tile is closed with margin   | check-flat-timing on the first     |
 |      | becomes about -73 ps, and flat timing    |          | at its own level by SLVT on the paths    | placed grade (run G0) and on the   |
-|      | reads the loop a further 7 to 15 ps      |          | that need it. The class vector's SRAM    | release run R9, whose grade tile   |
+|      | reads the loop a further 7 to 15 ps      |          | that need it. The class vector's SRAM    | release run R10, whose grade tile  |
 |      | worse. A tile closed to 0 ps at its own  |          | read nets get buffers at the SRAM pins.  | has +24.9 ps at its own level.     |
 |      | level fails flat timing. The class       |          | Both paths stand in the specification's  |                                    |
 |      | vector and tile 7's hold are the tight   |          | budget table.                            |                                    |

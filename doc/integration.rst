@@ -404,17 +404,14 @@ the Snaefell-NFA Specification, section 10, and its IR maps per placement
 lie in ``build/handoff-1100/nfa_engine/ir/``. Each SRAM is counted at no less
 than 2.2 mW, its 2.0 mW scaled to the grade's clock.
 
-Release 1.4 signs off both levels of the grade (release run R9). Its pins
+Release 1.4 signs off both levels of the grade (release run R10). Its pins
 keep the 1.0 GHz places and order, taken from the 1.0 GHz floorplan's list,
 and ``check-grade-floorplan`` finds the outlines, pins, grid, macro and tap
 places and the spare cells of both levels the same as the 1.0 GHz part's.
-Flat timing over both levels misses by 4.4 ps at SS on ``m_axis_tready``
-into the match queue's count, which the engine's own timing view meets by
-9.2 ps; an integrator who budgets ``m_axis_tready`` against the mean clock
-arrival over both levels should allow for it until a later release closes
-it. The grade's tile
-models are compared with flat timing on the grade's engine as in section 12,
-in ``build/handoff-1100/model_timing.rpt``.
+Flat timing over both levels meets the clock with +7.4 ps at SS, on
+``m_axis_tready`` into the match queue, the input with the least margin. The
+grade's tile models are compared with flat timing on the grade's engine as
+in section 12, in ``build/handoff-1100/model_timing.rpt``.
 
 -------------------------------
 What was run and what was not

@@ -46,11 +46,10 @@ document that name R6 hold for release 1.3's base levels as well; those of
 the ECO engine are given in section 9.2.
 
 Release 1.4 adds a 1.1 GHz speed grade of release 1.3's function, described
-in section 10, and keeps the 1.0 GHz part as released. In its release run R9
-(commit c97d6db) all five configurations, the tile, engine and ECO engine at
-1.0 GHz and both levels of the grade, give SIGNOFF PASS. Of the grade's own
-checks, flat timing over both levels misses by 4.4 ps on one path (section
-10.5).
+in section 10, and keeps the 1.0 GHz part as released. In its release run
+R10 (commit a4d1d71) all five configurations, the tile, engine and ECO
+engine at 1.0 GHz and both levels of the grade, give SIGNOFF PASS, and every
+own check of both parts passes.
 
 Data flow
 ~~~~~~~~~
@@ -722,7 +721,7 @@ clock slew at TT against 60 ps. Listed with ``pclk``'s own net in one call
 (release run R8), the gated branch was not balanced and the skew between
 ``pclk`` register pairs reached 122.6 ps at SS. The gated nets therefore get
 their trees first, and ``pclk``'s tree is built after them and balanced
-against the delay behind the gate (14.0 ps at SS in release run R9).
+against the delay behind the gate (14.0 ps at SS in release run R10).
 
 The table below compares the tree builder's tree with the trunk on the same
 grade tile. Insertion is the mean arrival at the top's registers, and skew is
@@ -1440,14 +1439,12 @@ five paths an end and in rounds, since the sign-off read input paths up to
 11 ps shorter in slack than the flow. Hold cells on those paths then take
 their SLVT or else LVT twin where the hold slack through them, shift paths
 included, stays at 10 ps, the most by which the sign-off has read a hold
-path shorter than the ECO's extraction (release run R9's layout kept the
-ECO's 15 ps hold margin here, and with it an RVT hold cell on the path
-below). On ``m_axis_tready`` into the
-match queue's count, whose register is clocked about 55 ps after the input's
+path shorter than the ECO's extraction. On ``m_axis_tready`` into the match
+queue's count, whose register is clocked about 55 ps after the input's
 reference register at FF, two such cells are needed for hold and took 74 ps
-of the path at SS as RVT (run G9; 51.8 ps, one of them SLVT, in release run
-R9). Setup repair removes no buffers in the grade, so
-that every port keeps its buffer.
+of the path at SS as RVT (run G9). Both are on SLVT in release run R10.
+Setup repair removes no buffers in the grade, so that every port keeps its
+buffer.
 
 Clock tree
 ~~~~~~~~~~
@@ -1459,36 +1456,33 @@ region, described in section 5.6. The tile's own tree is built as for the
 Timing and power as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run R9 signs off both levels of the grade and gives the figures
-below, against release 1.3's. Flat timing and skew are the project's own
-checks over both levels on the sign-off's extraction.
+The release run R10 signs off both levels of the grade and gives the
+figures below, against release 1.3's. Flat timing and skew are the
+project's own checks over both levels on the sign-off's extraction.
 
-==========================================  ====================  =====================  ==========
-Figure                                      Release 1.3 (R7, R9)  Grade                  Run
-==========================================  ====================  =====================  ==========
-Tile setup at SS, hold at FF                +18.0 / +13.0 ps      +24.9 / +8.7 ps        R9
-Engine setup at SS, hold at FF              +27.2 / +11.1 ps      +9.2 / +8.6 ps         R9
-Flat setup at SS, hold at FF                +11.2 / +5.8 ps       -4.4 ps, a miss /      R9
-                                                                  +8.6 ps
-Skew between clk register pairs, SS         97.9 ps               90.6 ps                R9
-Skew between clk register pairs, FF         69.5 ps               62.2 ps                R9
-Skew between pclk register pairs, SS        13.3 ps               15.5 ps                R9
-Tile power at the virus                     8.42 mW               9.97 mW                R9
-Engine power at the virus                   94.8 mW               110.6 mW               R9
-Tile IR drop, VDD / VSS                     0.21% / 0.20%         0.23% / 0.23%          R9
-Engine IR drop, VSS / VDD                   1.15% / 0.85%         1.21% / 0.93%          R9
-IR drop per placement, worst                1.02%                 1.18%                  R9
-SLVT share, tile / top / all levels         0% / 0% / 0%          5.7% / 2.1% / 5.5%     R9
-==========================================  ====================  =====================  ==========
+==========================================  =====================  =====================  ==========
+Figure                                      Release 1.3 (R7, R10)  Grade                  Run
+==========================================  =====================  =====================  ==========
+Tile setup at SS, hold at FF                +18.0 / +13.0 ps       +24.9 / +8.7 ps        R10
+Engine setup at SS, hold at FF              +27.2 / +11.1 ps       +14.5 / +8.6 ps        R10
+Flat setup at SS, hold at FF                +11.2 / +5.8 ps        +7.4 / +8.6 ps         R10
+Skew between clk register pairs, SS         97.9 ps                90.6 ps                R10
+Skew between clk register pairs, FF         69.5 ps                62.2 ps                R10
+Skew between pclk register pairs, SS        13.3 ps                15.5 ps                R10
+Tile power at the virus                     8.42 mW                9.97 mW                R10
+Engine power at the virus                   94.8 mW                110.6 mW               R10
+Tile IR drop, VDD / VSS                     0.21% / 0.20%          0.23% / 0.23%          R10
+Engine IR drop, VSS / VDD                   1.15% / 0.85%          1.21% / 0.93%          R10
+IR drop per placement, worst                1.02%                  1.18%                  R10
+SLVT share, tile / top / all levels         0% / 0% / 0%           5.7% / 2.1% / 5.5%     R10
+==========================================  =====================  =====================  ==========
 
-The skews are the larger of the setup and hold figures. The flat miss is
-the stream input ``m_axis_tready`` into the match queue's count: the flat
-check refers the input's budget to the mean ``clk`` arrival over both
-levels' registers, 7.3 ps later than over the top's alone, and the path
-keeps a hold cell that the queue's registers need at FF, where their clock
-arrives 52 ps after the mean while at SS it arrives 84 ps before it. The
-routed ECO of the grade lets such hold cells take a faster twin down to
-10 ps of hold (run G13: flat +7.4 ps at SS, outside a release run).
+The skews are the larger of the setup and hold figures. The stream input
+``m_axis_tready`` into the match queue binds the engine: the queue's
+registers get their clock 84 ps before the mean arrival at SS and 52 ps
+after it at FF, so the input needs hold cells at FF, and the flat check
+refers the input's budget to the mean ``clk`` arrival over both levels'
+registers, 7.3 ps later than over the top's alone.
 
 -------
 Targets

@@ -264,7 +264,9 @@ folder's grade-tile report had judged another copy of the same tile's GDS,
 whose time stamps differ ("no run of its own has judged this GDS"). Without
 a passing tile report the tiles' power is not counted, so that run's power
 (30.9 mW) and IR drop are not valid figures. G13 is no release run: its
-figures are not in ``runs/signoff.csv``, which keeps R9's, and its own
-checks other than flat timing have not run on it.
+figures are not in ``runs/signoff.csv``, and its own checks other than flat
+timing have not run on it. The release run R10 built the same design from a
+clean clone and gives G13's timing figures with every own check passing
+(release record, R10).
 
 .. _g7-grade-signoff: g7-grade-signoff.rst

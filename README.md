@@ -12,32 +12,23 @@ the match merge and queue, APB configuration and memory BIST.
 ![Engine layout](doc/images/nfa_engine.png)
 
 The picture is the base engine of release run R7 (`make readme-picture`),
-whose layout R8 and R9 build again byte for byte; the ECO engine differs
-from it in 14 signal nets.
+whose layout R8 and R9 build again byte for byte and R10 again with the same
+figures; the ECO engine differs from it in 14 signal nets.
 
 **Release 1.4 adds a 1.1 GHz speed grade; its figures come from the release
-run R9 of commit c97d6db.** `make GRADE=1100` builds a second
+run R10 of commit a4d1d71.** `make GRADE=1100` builds a second
 implementation of release 1.3's function closed at 909 ps
 (`flow/grade-1100.mk`, configurations `nfa_tile-1100` and
 `nfa_engine-1100`), beside the 1.0 GHz part, which stays as released. In
-R9 all five configurations (tile, engine and ECO engine at 1.0 GHz, tile
+R10 all five configurations (tile, engine and ECO engine at 1.0 GHz, tile
 and engine of the grade) give SIGNOFF PASS with recorded figures, from one
-clean clone of c97d6db; the machine ran out of memory twice under
-`make -j3 signoff`, and the three sign-offs that the kernel stopped were
-run again in the same clone by their recipes' commands (record R9). The
-1.0 GHz part's layouts, netlists and GDS (but for the GDS's time stamps)
-are byte for byte release 1.3's. Every own check of the 1.0 GHz part
-passes; of the grade's, flat timing misses by 4.4 ps on one path (section
-below).
+clean clone of a4d1d71 under `make -j3 signoff` without a stop, and every
+own check of both parts passes. The 1.0 GHz part gives release 1.3's
+figures line for line; R9 found its layouts, netlists and GDS (but for the
+GDS's time stamps) byte for byte release 1.3's, and R10 ran on a machine
+without R9's files to compare.
 
-Commits after c97d6db: 737d538 records G12; b46e09a (the excerpt script)
-and 972d8a5 (the clock trunk's gated-net search as one procedure, the grade
-engine rebuilt byte for byte) change no layout; ca2a383 makes the ECO
-engine's sign-off wait for the base engine's, so that no more than two
-engine sign-offs run at once; a70d43f makes the read window check fail a
-run whose testbench fails; bc1d8fe changes the grade engine's routed ECO
-to close the flat miss (run G13, not a release run); the rest are
-documents and records.
+Commits after a4d1d71 change documents and records only.
 
 **Release 1.3** (commit 32d16bb, release run R7) is release 1.2's routed
 engine with one metal-only ECO, which adds `STATUS.HALT_SEEN` from spare
@@ -54,8 +45,8 @@ that evens out the engine's clock tree after it is built.
 ## Targets and results
 
 Every figure below comes from the release run R7 of release 1.3 unless its
-run says otherwise; R8 and R9 gave every one of them again, bench run times
-aside.
+run says otherwise; R8, R9 and R10 gave every one of them again, bench run
+times aside.
 [runs/index.rst](runs/index.rst) describes each run, and
 [runs/release.rst](runs/release.rst) the release runs. In R7 the tile and
 the base engine give the same figures as in R6, bench run times aside.
@@ -100,17 +91,17 @@ sign-off of all three.
 ## 1.1 GHz speed grade
 
 The grade's targets are those of the 1.0 GHz part at a 909 ps clock. Its
-figures come from the release run R9 of commit c97d6db (both levels'
+figures come from the release run R10 of commit a4d1d71 (both levels'
 sign-off with `--record`, and the own checks `make GRADE=1100
-own-checks-grade` on their layouts); the 1.0 GHz column is R9's, equal to
-R8's and R7's.
+own-checks-grade` on their layouts); the 1.0 GHz column is R10's, equal to
+R9's, R8's and R7's.
 
-| Target | Limit | 1.0 GHz part (R9, R8, R7) | 1.1 GHz grade (R9) |
+| Target | Limit | 1.0 GHz part (R10, R9, R8, R7) | 1.1 GHz grade (R10) |
 |---|---|---|---|
 | Core clock at SS, tile | slack 0 or more (grade tile: 15 ps for flat timing) | +18.0 ps at 1.0 ns | +24.9 ps at 909 ps |
-| Core clock at SS, engine | slack 0 or more | +27.2 ps | +9.2 ps (`m_axis_tready` to the queue's `count[4]`) |
+| Core clock at SS, engine | slack 0 or more | +27.2 ps | +14.5 ps (`m_axis_tready` to the queue's output clock gate) |
 | Hold at FF, tile / engine | slack 0 or more | +13.0 / +11.1 ps | +8.7 / +8.6 ps |
-| Flat timing over both levels | slack 0 or more | +11.2 ps SS, +5.8 ps hold FF | **-4.4 ps SS** (the same path), +8.6 ps hold FF |
+| Flat timing over both levels | slack 0 or more | +11.2 ps SS, +5.8 ps hold FF | +7.4 ps SS (`m_axis_tready` into the queue), +8.6 ps hold FF |
 | Skew between `clk` register pairs | 100 ps (grade aim 85 ps at SS) | 97.9 ps SS, 69.5 ps FF | 90.6 ps setup, 86.2 ps hold at SS; 56.7 / 62.2 ps at FF |
 | Skew between `pclk` register pairs | 100 ps | 13.3 ps SS, 7.1 ps FF | 14.0 ps setup, 15.5 ps hold at SS (10.4 / 11.5 ps at FF) |
 | Top registers' clock insertion, SS | none | 489 ps (flow) | 559.8 ps (sign-off) |
@@ -143,7 +134,7 @@ in [signoff/nfa_engine.toml](signoff/nfa_engine.toml).
 
 Closed in release 1.4, the 1.1 GHz grade:
 
-- Both levels of the grade with SIGNOFF PASS in R9, recorded in
+- Both levels of the grade with SIGNOFF PASS in R10, recorded in
   [runs/signoff.csv](runs/signoff.csv); the grade engine's `levels` check
   reads `nfa_tile-1100`'s report and its timing, GDS merge and power the
   grade tile's views.
@@ -153,7 +144,14 @@ Closed in release 1.4, the 1.1 GHz grade:
   the mode, and `make signoff`, `make ci` and `make handoff` extended to the
   grade.
 - The 1.0 GHz part as released: R9 rebuilt and signed it off again, byte
-  for byte release 1.3's.
+  for byte release 1.3's, and R10 again with the same figures.
+- Flat timing over both levels of the grade: +7.4 ps at SS in R10 (-4.4 ps
+  in R9), since the routed ECO lets the stream input's hold cells take a
+  faster twin down to 10 ps of hold (record G13).
+- The testbench's reset sweep (`+test=both_resets`) asserts the core
+  reset, the APB reset and both together in every `clk` cycle of a
+  core-side write, from its setup cycle to past its completion (219 sweep
+  points), in every bench of all five sign-offs of R10.
 - Closure at 909 ps: a threshold-voltage stage by slack with hold repair
   after it; buffers at every SRAM read pin; the tile synthesized at 1000 ps
   to keep the 52% target in the kept outline; an engine clock trunk with a
@@ -163,29 +161,17 @@ Closed in release 1.4, the 1.1 GHz grade:
   list; spare flops kept at their size through every repair (all 195 spare
   cells as in 1.0 GHz, one resized in R8); and a routed ECO that sets
   near-critical cells, hold cells among them, to faster twins (records G0
-  to G12, T8).
+  to G13, T8).
 - Own checks of the grade, each seen to fail on a case in `tests/cases/`:
   `check-bench-clock`, `check-grade-floorplan`, and `check-pin-list-fails`
-  for the floorplan's pin list. After R9 the read window check of both
-  parts also fails a run whose testbench fails while its monitor passes
-  (`check-read-window-bench-fails`); every run of R9's read windows passed
+  for the floorplan's pin list. The read window check of both parts also
+  fails a run whose testbench fails while its monitor passes
+  (`check-read-window-bench-fails`); every run of R10's read windows passed
   its testbench.
 
-Open in release 1.4, the 1.1 GHz grade (the first also in
-[signoff/pending](signoff/pending), the others weaknesses with no failing
-check):
+Open in release 1.4, the 1.1 GHz grade (weaknesses with no failing check):
 
-- `grade-flat-setup`: flat timing over both levels reads `m_axis_tready`
-  to the match queue's `count[4]` at -4.4 ps at SS (R9), where the grade
-  engine's sign-off reads +9.2 ps: the flat check refers the input's 550 ps
-  budget to the mean `clk` arrival over both levels' registers, 7.3 ps
-  later than over the top's, and reads the path 6.5 ps longer; the path
-  keeps an RVT hold cell of 33.7 ps that the routed ECO left for
-  `m_axis_tready`'s hold at FF. Commit bc1d8fe lets such hold cells take a
-  faster twin down to 10 ps of hold: its layout G13 reads +14.5 ps in the
-  sign-off's timing and +7.4 ps flat at SS, hold +8.6 ps at FF, but it is
-  no release run.
-- Clock insertion at SS is not lower than release 1.3's (559.8 ps in R9's
+- Clock insertion at SS is not lower than release 1.3's (559.8 ps in R10's
   sign-off against 489 ps in R7's flow): every register waits for tile 7's
   pin plus the tile's own 154 ps. The `clk` pair skew at SS, 90.6 ps, is
   under 100 ps but 5.6 ps over the grade's aim of 85 ps (86.9 ps in R8).
@@ -262,12 +248,13 @@ Closed in release 1.2 and signed off again in R7:
 Open, each in [signoff/pending](signoff/pending) or below:
 
 - The testbench's eleven runs take 38.9 to 140 s together in the sign-off's
-  simulator, depending on machine load, against the 40 s aim: 87.3 s in
-  the tile's, 71.4 s in the engine's and 132.3 s in the ECO engine's
-  sign-off of R9, and 82.1 s and 79.4 s in the grade's, up to three sharing
-  one machine (`bench-run-time`). About a third of the
-  cycles are configuration, at about 17.8 clock cycles a word in the frozen
-  RTL's request handshake.
+  simulator, depending on machine load, against the 40 s aim: 60.6 s in
+  the tile's, 65.9 s in the engine's and 62.5 s in the ECO engine's
+  sign-off of R10, and 64.3 s and 64.3 s in the grade's, up to three
+  sharing one machine (`bench-run-time`). The full reset sweep takes its
+  run from 14,784 to 36,811 cycles, the eleven runs from 150,679 to
+  172,706. About a third of the cycles are configuration, at about 17.8
+  clock cycles a word in the frozen RTL's request handshake.
 - Weaknesses, none of them a failing check: the skew between register pairs
   at SS, 97.9 ps, leaves 2.1 ps to the 100 ps target (tile 7's `hold`
   register against the halt copy beside tile 3), and flat hold at FF is
