@@ -76,6 +76,12 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_wns  [sta::worst_slack -min]
 set hold_tns  [sta::total_negative_slack -min]
 
+# The worst paths of each group, written while the clock gates' enable
+# checks still count, so that the path behind the setup WNS is among them
+set paths [file rootname $report].paths
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
+
 file delete [file rootname $report].skew
 
 set lines {}
@@ -198,10 +204,6 @@ foreach line $lines {
     puts $file $line
 }
 close $file
-
-set paths [file rootname $report].paths
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
 
 # Chain hops between tiles, for the record. The last tile's chain outputs
 # drive nothing.
