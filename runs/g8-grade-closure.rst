@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   g8-grade-closure.rst: closing the grade's last misses, G8 to G13
+   g8-grade-closure.rst: closing the grade's last misses, G8 to G14
    ---------------------------------------------------------------------------
 
 =====================================================
-G8 to G13, T8: Closing the grade's last misses
+G8 to G14, T8: Closing the grade's last misses
 =====================================================
 
 GE3 and GE4 (`g7-grade-signoff`_) left four misses of the grade: setup at SS
@@ -268,5 +268,27 @@ figures are not in ``runs/signoff.csv``, and its own checks other than flat
 timing have not run on it. The release run R10 built the same design from a
 clean clone and gives G13's timing figures with every own check passing
 (release record, R10).
+
+8 The grade rebuilt, and the path behind flat setup
+===================================================
+
+G14 builds both levels of the grade again from a clean clone of ad56eb6
+(whose layout inputs are a4d1d71's, R10's) on another machine, with
+``make -j3 GRADE=1100 signoff-engine`` and then ``make GRADE=1100
+flat-timing-func-SS``: 72 minutes on an idle machine. Both sign-offs give
+SIGNOFF PASS (tile 29, engine 30 passed; run without ``--record``, so the
+recorded figures were not compared by the sign-off). Every figure of both
+sign-off reports equals R10's excerpt but the bench run time (69.6 s tile,
+75.9 s engine), and the flat lines at SS equal R10's.
+
+The flat check's setup WNS, +7.4 ps, is the clock gate's enable check of
+the match queue's output, ``m_axis_tready`` to
+``u_queue.u_out_gate.u_icg/ENA`` (one RVT HB1xp67 hold cell on it), which
+the engine's sign-off reads at +14.5 ps. The check's paths file did not
+show it: it was written after the gates' enable checks were switched off
+for the skew, and gave ``m_axis_tready`` to ``count[4]`` (+9.0 ps, both
+hold cells SLVT) as the worst ``clk`` path. Commit a772318 writes the paths
+before that; on G14 the check's lines are unchanged and the paths file
+lists the gate's path at +7.4 ps.
 
 .. _g7-grade-signoff: g7-grade-signoff.rst

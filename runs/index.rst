@@ -66,7 +66,9 @@ hold cells in the routed ECO, judged by a timing-only sign-off and flat
 timing; its whole sign-off in the trial's folder failed only ``levels``, on
 that folder's tile report. R10 is the release run of release 1.4 with the
 testbench's full reset sweep: all five configurations from one clean clone
-of a4d1d71, with G13's grade engine.
+of a4d1d71, with G13's grade engine. G14 is the grade built again from a
+clean clone of ad56eb6, signed off whole without ``--record`` and judged
+against R10's figures and by flat timing.
 
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 Run     Level       Stage reached    Commit    WNS (ps)  TNS (ps)  Hold      DRC    Area um2   Record
@@ -142,6 +144,8 @@ R10     nfa_engine  sign-off PASS    a4d1d71   +27.2     0         +11.1     0  
 R10     ECO engine  sign-off PASS    a4d1d71   +27.2     0         +11.1     0      2,233.3    `release`_
 R10     grade tile  sign-off PASS    a4d1d71   +24.9     0         +8.7      0      4,443.1    `release`_
 R10     grade eng.  sign-off PASS    a4d1d71   +14.5     0         +8.6      0      2,450.9    `release`_
+G14     grade tile  sign-off PASS    ad56eb6   +24.9     0         +8.7      0      4,443.1    `g8-grade-closure`_
+G14     grade eng.  sign-off PASS    ad56eb6   +14.5     0         +8.6      0      2,450.9    `g8-grade-closure`_
 ======  ==========  ===============  ========  ========  ========  ========  =====  =========  ======================
 
 .. _t1-states: t1-states.rst

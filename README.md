@@ -28,7 +28,11 @@ figures line for line; R9 found its layouts, netlists and GDS (but for the
 GDS's time stamps) byte for byte release 1.3's, and R10 ran on a machine
 without R9's files to compare.
 
-Commits after a4d1d71 change documents and records only.
+Commits after a4d1d71 change documents and records, and a772318 has the
+flat timing check write its worst paths before the clock gates' enable
+checks are switched off, so that the path behind its setup WNS is listed;
+its verdicts are unchanged (record G14, which built the grade again from
+ad56eb6 with R10's figures).
 
 **Release 1.3** (commit 32d16bb, release run R7) is release 1.2's routed
 engine with one metal-only ECO, which adds `STATUS.HALT_SEEN` from spare
@@ -101,7 +105,7 @@ R9's, R8's and R7's.
 | Core clock at SS, tile | slack 0 or more (grade tile: 15 ps for flat timing) | +18.0 ps at 1.0 ns | +24.9 ps at 909 ps |
 | Core clock at SS, engine | slack 0 or more | +27.2 ps | +14.5 ps (`m_axis_tready` to the queue's output clock gate) |
 | Hold at FF, tile / engine | slack 0 or more | +13.0 / +11.1 ps | +8.7 / +8.6 ps |
-| Flat timing over both levels | slack 0 or more | +11.2 ps SS, +5.8 ps hold FF | +7.4 ps SS (`m_axis_tready` into the queue), +8.6 ps hold FF |
+| Flat timing over both levels | slack 0 or more | +11.2 ps SS, +5.8 ps hold FF | +7.4 ps SS (`m_axis_tready` into the queue's output clock gate, record G14), +8.6 ps hold FF |
 | Skew between `clk` register pairs | 100 ps (grade aim 85 ps at SS) | 97.9 ps SS, 69.5 ps FF | 90.6 ps setup, 86.2 ps hold at SS; 56.7 / 62.2 ps at FF |
 | Skew between `pclk` register pairs | 100 ps | 13.3 ps SS, 7.1 ps FF | 14.0 ps setup, 15.5 ps hold at SS (10.4 / 11.5 ps at FF) |
 | Top registers' clock insertion, SS | none | 489 ps (flow) | 559.8 ps (sign-off) |
